@@ -7,17 +7,21 @@ module sync_cell #(
   output logic q
 );
 
-  logic first_stage;
+  logic sync_stage1;
+  logic sync_stage2;
 
-  // two stages; clear_n is asserted asynchronously and released in the receiving domain
+  // the stage names are how the scan script and the constraints find synchronizers
+  // clear_n is asserted asynchronously and released in the receiving domain
   always_ff @(posedge clk or negedge clear_n) begin
     if (!clear_n) begin
-      first_stage <= RESET_VALUE;
-      q <= RESET_VALUE;
+      sync_stage1 <= RESET_VALUE;
+      sync_stage2 <= RESET_VALUE;
     end else begin
-      first_stage <= d;
-      q <= first_stage;
+      sync_stage1 <= d;
+      sync_stage2 <= sync_stage1;
     end
   end
+
+  assign q = sync_stage2;
 
 endmodule
