@@ -1,0 +1,801 @@
+===========================
+Northing-ECC specification
+===========================
+
+Design
+======
+
+Northing-ECC is the inline chipkill ECC and poison engine of one DDR5-6400
+channel in a CXL Type-3 memory expander. The expander has four channels and one
+engine per channel. The engine sits between the CXL transaction layer on its
+west edge and the DRAM controller on its east edge. It encodes every host
+write, decodes every read return, corrects what can be corrected, classifies
+each line and returns it to the host in return order. A patrol scrubber reads
+the memory in the background, writes corrected lines back and poisons
+uncorrectable ones. Corrected and uncorrectable lines are logged and counted
+per device, and the registers are reached over a register ring.
+
+The engine is one flat block, ``northing_ecc``, built for 1.0 GHz in ASAP7.
+It has about 48,000 cells and ten SRAM macros. Everything seen at its ports
+and registers is specified in the Interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Instance
+     - Clock
+     - Contents
+   * - ``u_write``
+     - core_clk
+     - host ingress (W1), eight encoders, W2, host and write-back arbiter,
+       six-entry egress FIFO to ``dram_wr_``
+   * - ``u_read``
+     - core_clk
+     - return ingress (R1), syndromes, position compares, correction and line
+       class (R2 to R4)
+   * - ``u_buffer``
+     - core_clk
+     - nine ``sram_64x64_2p``, pointers, bypass, two-entry output stage,
+       credit release
+   * - ``u_scrub``
+     - core_clk
+     - pacing receiver, address walk, two write-back slots, ownership and
+       cancel
+   * - ``u_pace``
+     - ref_clk
+     - free-running 8-bit pacing counter, sent as Gray code
+   * - ``u_log``
+     - core_clk
+     - ``sram_32x46_2p`` error log, corrected-error counters, line totals
+   * - ``u_regs``
+     - core_clk
+     - registers, core side of the ring access crossing
+   * - ``u_ring``
+     - ring_clk
+     - ring node
+   * - ``u_clock``
+     - all
+     - reset synchronizers, reset-state crossings, five regional clock gates
+
+SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers ``sram_64x64_2p``, ``sram_32x46_2p``, ``clock_gate`` and
+``sync_cell``. The SRAM macros are the platform's ``fakeregfile_64x64`` and
+``fakeregfile_32x46``. Their Verilog models in the platform have the wrong
+ports, so the project keeps its own behavioural models of them. A read of the
+entry being written in the same cycle returns the old word.
+
+Line format and code
+====================
+
+Line format
+-----------
+
+A line holds 64 data bytes and 16 check bytes (640 bits) and is carried as a
+BL16 burst of 40-bit beats over the ten x4 devices of one subchannel. Line
+address bit 0 selects the subchannel. Bit ``k`` of device ``d`` in beat ``b``
+is ``dram_*_data[40*b + 4*d + k]``. Codeword ``j`` (0 to 7) takes beats
+``2j`` and ``2j+1``, and the symbol of device ``d`` in codeword ``j`` is::
+
+   s[j][d] = {data[40*(2j+1) + 4*d +: 4], data[40*(2j) + 4*d +: 4]}
+
+Each device therefore gives one symbol to each codeword, and a failed device
+costs one symbol per codeword. Devices 0 to 7 hold data and devices 8 and 9
+hold check symbols. Host byte ``n`` (bits ``8n+7:8n`` of the 512-bit line) is
+the data symbol of codeword ``n/8`` and device ``n%8``.
+
+Code
+----
+
+Each codeword is RS(10,8) over GF(2^8) with the field polynomial
+x^8+x^4+x^3+x^2+1 (0x11D) and alpha = 0x02. Symbol position ``i`` is device
+``i``. The syndromes are::
+
+   S0 = s[0] ^ s[1] ^ ... ^ s[9]
+   S1 = s[0]*alpha^0 ^ s[1]*alpha^1 ^ ... ^ s[9]*alpha^9
+
+The encoder is systematic. With ``A`` and ``B`` the two sums over the data
+symbols 0 to 7, the check symbols are::
+
+   c9 = (B ^ alpha^8*A) / (alpha^8 ^ alpha^9)
+   c8 = A ^ c9
+
+so that S0 = S1 = 0. Eight encoders run in parallel, one per codeword. A
+poisoned write stores the encoded line XOR ``POISON_MASK``.
+
+Decoder and line class
+----------------------
+
+For each codeword ``j`` the decoder forms, on the syndromes and on the
+syndromes less the signature's (``P0 = S0 ^ T0[j]``, ``P1 = S1 ^ T1[j]``)::
+
+   zero[j]     = (S0 == 0) && (S1 == 0)
+   loc[j][i]   = (S0 != 0) && (S1 == alpha^i * S0)      i = 0..9
+   pzero[j]    = (P0 == 0) && (P1 == 0)
+   ploc[j][i]  = (P0 != 0) && (P1 == alpha^i * P0)
+
+The ten powers differ, so a codeword locates at most one device. The line
+class is decided from all eight codewords at once, by the first rule that
+holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 76
+
+   * - Class
+     - Code
+     - Rule
+   * - clean
+     - 2'b00
+     - ``zero[j]`` for every ``j``
+   * - poison
+     - 2'b11
+     - every codeword has ``pzero[j]`` or a ``ploc[j]`` bit, and the OR of
+       ``ploc`` over the codewords has at most one bit set
+   * - corrected
+     - 2'b01
+     - every codeword has ``zero[j]`` or a ``loc[j]`` bit, and the OR of
+       ``loc`` over the codewords has exactly one bit set
+   * - uncorrectable
+     - 2'b10
+     - any other case
+
+Poison is tested before correction and tolerates one failed device, so a
+poisoned line on a failed device still reads as poison. The device-consistency
+rule turns most two-device failures into uncorrectable lines instead of
+miscorrections. For a corrected line each codeword that locates a data device
+has that symbol XORed with its own S0. A located check device leaves the data
+as read. The device field is the located device for a corrected line, the
+located device or 15 for a poison line, 15 for an uncorrectable line and 0 for
+a clean one. The error-codeword field counts the codewords with a nonzero
+syndrome (0 to 8).
+
+Poison signature
+================
+
+The signature is the 640-bit ``POISON_MASK``, two nonzero symbols in each
+codeword. The code is linear, so a poisoned line of any data has the
+syndromes ``T0[j]`` and ``T1[j]`` of the mask, held in
+``SIGNATURE_S0[8j+7:8j]`` and ``SIGNATURE_S1[8j+7:8j]``. The device pairs
+change from codeword to codeword, so no device carries the signature in more
+than two codewords and each check device carries it in one. The sixteen values
+differ.
+
+The reference model chooses the values by exhaustive search. Let
+``k[j][g] = T1[j] ^ alpha^g * T0[j]``. Every ``k[j][g]`` must be nonzero, so
+the signature alone never locates a single error and a poisoned line with one
+failed device never reads clean. For each ``g`` the eight ``k[j][g]`` must
+differ, so an error that is the same in every codeword fits at most one
+codeword. That case covers a stuck-at or inverted device on all-zero and
+all-one data and every line whose eight 64-bit words are equal. Among the
+candidates that pass, the one that stuck or inverted DQ pins (up to three on
+one device, or spread over two devices) can make fit in the fewest codewords is
+chosen. The model keeps the proof as a test over every device, stuck at 0,
+stuck at 1 and inverted, on clean all-zero and all-one lines and on poisoned
+lines. In codeword ``j`` the chosen values are alpha^(250 + 5j) and
+alpha^(123 + 5j) (exponents modulo 255), and the model generates them into
+``northing_signature_pkg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Codeword
+     - Devices
+     - Values
+     - T0[j]
+     - T1[j]
+   * - 0
+     - 0, 1
+     - 0x6C, 0xC5
+     - 0xA9
+     - 0xFB
+   * - 1
+     - 2, 3
+     - 0x01, 0x85
+     - 0x84
+     - 0x58
+   * - 2
+     - 4, 5
+     - 0x20, 0x6D
+     - 0x4D
+     - 0x1B
+   * - 3
+     - 6, 7
+     - 0x74, 0x21
+     - 0x55
+     - 0x01
+   * - 4
+     - 8, 9
+     - 0x26, 0x54
+     - 0x72
+     - 0x80
+   * - 5
+     - 1, 2
+     - 0xB4, 0x52
+     - 0xE6
+     - 0x20
+   * - 6
+     - 3, 4
+     - 0x03, 0x92
+     - 0x91
+     - 0xCD
+   * - 7
+     - 5, 6
+     - 0x60, 0xB7
+     - 0xD7
+     - 0x5A
+
+Pipeline
+========
+
+Read path
+---------
+
+Returns are never stalled. The read path has five register stages, and with
+the buffer empty a response is valid at the west edge five cycles after its
+return, one cycle inside the six-cycle limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Cycle
+     - Register
+     - Work in the cycle before
+   * - 0
+     - none
+     - return presented at ``dram_rd_*``
+   * - 1
+     - R1, east edge
+     - capture through a leaf gate enabled by ``dram_rd_valid`` and not
+       ``core_reset``
+   * - 2
+     - R2
+     - S0 and S1 of all eight codewords
+   * - 3
+     - R3
+     - ten position compares per codeword on (S0, S1) and ten on (P0, P1),
+       zero flags
+   * - 4
+     - R4
+     - device consistency, class, device, error-codeword count, correction
+   * - 5
+     - output stage head (R5), west edge
+     - bypass from R4, or the buffer's head
+
+``r1_valid`` runs on the always-on clock. Data registers have no reset and
+valid bits reset. R4 feeds the buffer (host lines), the scrubber (scrub
+lines) and the log (all lines).
+
+Write path
+----------
+
+The host line is registered at the west edge (W1), encoded in the next cycle
+into W2 (640 bits and address) and queued in a six-entry egress FIFO at the
+east edge. The FIFO's head entry is the output register that drives
+``dram_wr_valid``, ``dram_wr_addr`` and ``dram_wr_data`` with no mux between
+flop and port. The other five entries sit behind it. In the cycle the head is
+popped it refills from them, or straight from W2 when they are empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Host write, FIFO empty
+   * - t
+     - ``m2s_wr_`` transfer
+   * - t+1
+     - W1 holds the line, encoders work
+   * - t+2
+     - W2 holds the encoded line
+   * - t+3
+     - FIFO head, ``dram_wr_valid`` high until ``dram_wr_ready``
+
+The W1 capture uses a leaf gate on the always-on clock, enabled by a host
+transfer or a write-back load. ``m2s_wr_ready`` and ``dram_wr_valid`` come
+straight from flops.
+
+Let ``committed(t)`` be the FIFO entries in use plus valid W1, valid W2, a
+host line transferred in cycle ``t`` and a write-back in its load cycle ``t``.
+An aborted write-back is counted as if loaded, which keeps the abort compare
+off this path, and the current cycle's pop is not counted. Then:
+
+* ``m2s_wr_ready`` is high in ``t+1`` only if no write-back is granted in
+  ``t`` and ``committed(t) <= 4``. A line may still be accepted in ``t+1``,
+  and one entry stays reserved for a write-back.
+* A write-back is granted in cycle ``G`` when ``writeback_request`` is high,
+  no grant was made in ``G-1``, ``committed(G) <= 5``, and either
+  ``m2s_wr_valid`` is low or the request has waited ``SCRUB_WAIT_BOUND`` (16)
+  cycles.
+
+The grant is a flop. In ``G+1`` ``m2s_wr_ready`` is low and W1 is loaded with
+``writeback_addr``, ``writeback_data`` and ``writeback_poison`` unless
+``writeback_abort`` is high. ``writeback_taken`` pulses in ``G+1`` when it is
+loaded. A host line transferred in ``G`` is in W1 during ``G+1``. The
+scrubber compares it with the presented write-back (``w1_host_valid``,
+``w1_addr``) and raises ``writeback_abort`` in the same cycle when they
+match, so the stale write-back never follows the newer host line.
+
+``write_path_match`` is high when any valid W1, W2 or FIFO entry holds
+``dram_scrub_addr``. The scrubber samples it in the cycle a scrub read is
+transferred.
+
+Response buffer and credits
+===========================
+
+Host lines enter the buffer in R4 order and leave in the same order. Scrub
+lines do not enter. A line goes straight from R4 to the two-entry output
+stage only when the SRAM queue is empty, no SRAM read is in flight and the
+stage has room. Otherwise it is written into the SRAM queue of 64 entries.
+SRAM ``k`` (0 to 7) holds line bits ``64k+63:64k`` and the ninth holds the tag
+in bits 15:0 and the poison bit in bit 16. An entry is never read in the
+cycle in which it is written.
+
+The head of the output stage drives ``s2m_rsp_valid``, ``s2m_rsp_tag``,
+``s2m_rsp_data`` and ``s2m_rsp_poison`` from flops. ``s2m_rsp_ready``
+advances the output stage and the SRAM read pointer in the same cycle, by a
+combinational path from the port to the read enable and address of the nine
+macros. The stage's second entry hides the SRAM's one-cycle read, so the
+buffer drains one line per cycle. A registered ready would let the stage learn
+of a pop a cycle late and drain only two lines in three.
+
+The engine owns ``READ_CREDITS`` (64). After a core reset the DRAM controller
+holds all 64 and the engine holds none. A host line frees its credit when its
+response is transferred on ``s2m_rsp_``. A scrub line frees its credit when it
+leaves R4, because its write-back slot was reserved before its read was
+issued. Freed credits accumulate in a counter, and ``dram_rd_credit`` returns
+them from a flop, one per cycle at most.
+
+Patrol scrubber
+===============
+
+Pacing
+------
+
+``u_pace`` runs a free-running 8-bit binary counter on ref_clk and sends it as
+Gray code (``pace_gray``) from a flop. The counter resets to 0 with
+``ref_reset``. In ``u_scrub`` each bit passes through a ``sync_cell`` on the
+always-on clock, is converted back to binary and compared with the last value.
+The difference is the number of ref_clk ticks elapsed. While
+``ref_reset_in_core`` or ``core_reset`` is high the last value is reloaded from
+the synchronizer output and no ticks are counted. The crossing is bounded by
+one core_clk period, so at most one Gray bit is in transition at a sample.
+core_clk must stay at or above 100 MHz (four times ref_clk) so that every
+Gray step is sampled.
+
+Walk
+----
+
+While ``scrub_enable`` is set, ticks are counted from the enable, and a read
+becomes due each time the count reaches ``scrub_interval`` (0 acts as 1), when
+the count starts again. A due read that cannot be requested waits, and at most
+one is held, so a scrubber that was blocked does not burst afterwards. The
+address starts at ``scrub_start``. A read at or above ``scrub_end`` is
+followed by ``scrub_start`` and increments ``scrub_passes`` (saturating at 16
+bits), and any other read by the next address. ``scrub_position`` is the next
+address to read and advances when ``dram_scrub_valid`` is raised. Clearing
+``scrub_enable`` stops new reads. Reads in flight finish and their write-backs
+still happen. Setting it again restarts the walk at ``scrub_start``.
+
+Slots
+-----
+
+The scrubber has two write-back slots. ``dram_scrub_valid`` is raised only
+when a slot is free, and that slot is reserved for the read. Valid and address
+come from flops and hold until ``dram_scrub_ready``. At most two scrub reads
+are outstanding. A scrub return (``dram_rd_scrub`` high) is matched at R4 to
+the reserved slot of its address, the older one if both hold it. A clean or
+poison line frees the slot and nothing is written. A corrected line is
+written back with fresh check symbols. An uncorrectable line is written back
+as read, poisoned. A scrub return that matches no slot is decoded, counted and
+logged, frees its credit and writes nothing. The older pending slot presents
+its write-back on ``writeback_request``, ``writeback_addr``,
+``writeback_data`` and ``writeback_poison``, all from flops.
+
+Ownership and cancel
+--------------------
+
+The scrubber owns a line from the cycle its read is transferred on
+``dram_scrub_`` until its write-back is loaded into W1. A slot is cancelled
+when ``write_path_match`` is high in the transfer cycle, or when W1 holds a
+host line to its address (``w1_host_valid`` and ``w1_addr``) in any cycle
+while it owns the line. A cancelled slot drops its write-back and is freed
+when its read returns, or at once if it has returned. ``writeback_abort`` is
+the same compare for the presented slot, used in the load cycle.
+``scrub_cancels`` counts the write-backs dropped by a cancel, that is the
+cancelled slots whose line is corrected or uncorrectable, saturating at 16
+bits.
+
+Together these rules cover every host write to the line. A write still in the
+write path at the read transfer is seen by ``write_path_match``. A write
+transferred on ``m2s_wr_`` in any cycle from the read transfer through the
+grant cycle ``G`` reaches W1 while the line is owned. The next host transfer
+can happen in ``G+2``, after the load, so it follows the write-back to DRAM.
+A write that reached ``dram_wr_`` before the read transfer is ordered ahead of
+the read by the DRAM controller.
+
+Error log and counters
+======================
+
+Each R4 line is judged for the log. A corrected line is stored if the log
+holds fewer than 16 entries and its device counter was zero before this line.
+An uncorrectable line is stored if the log holds fewer than 32 entries. Clean
+and poison lines are never stored, because poison is not a memory error. A
+line that would be stored but for the entry limit is dropped and counted. The
+16-entry limit for corrected lines keeps one failed device from crowding out
+the uncorrectable addresses that software needs to retire pages, and the
+counters hold the corrected totals. The log is the ``sram_32x46_2p`` used as a
+FIFO of 46-bit entries, with at most one push per cycle.
+
+The counters are ``SUBCHANNELS`` (2) x ``RANKS`` x 10 devices, 16 bits,
+saturating, indexed by subchannel (``addr[0]``), rank (``addr[33:30]``) and
+device. A corrected line increments one counter. A line whose rank is not
+below ``RANKS`` is not counted, and its counter reads as zero for the log
+rule. The line totals count corrected, uncorrectable and poison lines in 32
+bits, saturating, host and scrub lines alike. Entry format, register access
+and same-cycle outcomes are given in the Interface specification.
+
+Between ``u_regs`` and ``u_log``, ``log_head_read`` is a one-cycle pulse
+answered by a one-cycle ``log_head_valid`` one to three cycles later.
+``counter_index`` is the register word address, held stable during the access.
+``counter_value`` is valid within three cycles and sampled four cycles after
+the index became stable. ``counter_clear``, ``log_pop``, ``log_clear_dropped``
+and ``line_total_clear[k]`` are one-cycle pulses.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 14 50
+
+   * - Clock
+     - func
+     - shift
+     - Serves
+   * - core_clk
+     - 1.0 ns, pin at the middle of the south edge
+     - 10 ns
+     - datapath, buffer, scrubber, log, registers
+   * - ring_clk
+     - 10 ns, asynchronous
+     - 10 ns
+     - ring node
+   * - ref_clk
+     - 40 ns, asynchronous
+     - 10 ns
+     - pacing counter
+
+core_clk may be slowed with the link power state, down to 100 MHz, while
+ref_clk keeps the scrub rate steady.
+
+Each of ``core_rst_n``, ``ring_rst_n`` and ``ref_rst_n`` is asserted
+asynchronously. It clears a ``sync_cell`` in its own domain (``d`` = 1), and
+the synchronizer output is resampled by two flops without asynchronous reset.
+Their output is the domain's synchronous reset (``core_reset``,
+``ring_reset``, ``ref_reset``). These drive every other register's reset and
+the reset requests of the clock enables, so both edges of each reset are
+ordinary timed paths. No ASAP7 scan flop has an asynchronous reset, which is
+also why the other registers reset synchronously.
+
+A domain's reset state (its raw reset OR its synchronous reset) is carried into
+each domain it talks to through a ``sync_cell``, as ``ring_reset_in_core``,
+``ref_reset_in_core`` and ``core_reset_in_ring``. While either side of a
+crossing is in reset the receiver reloads its history register (last toggle or
+last Gray value) from the synchronizer output, so a one-sided reset never
+looks like a request or a burst of ticks. The crossings are the ring request
+and acknowledge toggles with their held data, the pacing Gray bus and these
+reset states, each bounded by ``set_max_delay`` of one core_clk period.
+
+The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` and
+``test_mode`` are 1 by case analysis and all three clocks run at 100 MHz.
+``test_mode`` forces every clock gate open. There are 18 chains, 0 to 15 on
+core_clk, 16 on ring_clk and 17 on ref_clk, stitched after placement. The
+``sync_cell`` flops have an asynchronous clear and stay off the chains, so no
+chain ends on a synchronizer.
+
+Clock trunk and gating
+======================
+
+core_clk enters at the middle of the south edge. A root buffer drives a trunk
+on M7 with a double-width rule. Five regional gates sit within about 15 um of
+the root.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Gate
+     - Region
+     - Requests
+   * - ``clk_write``
+     - W2, egress FIFO data, arbiter
+     - ``write_request[2:0]``
+   * - ``clk_read``
+     - R2 to R4
+     - ``read_request[2:0]``
+   * - ``clk_buffer``
+     - buffer SRAMs, output stage data
+     - ``buffer_request[2:0]``
+   * - ``clk_scrub``
+     - walk and slots
+     - ``scrub_request[2:0]``
+   * - ``clk_log``
+     - log SRAM, counters, totals, registers
+     - ``log_request[1:0]``, ``regs_request``
+
+``u_clock`` registers each request bit in a flop beside its gate and adds a
+registered copy of ``core_reset`` as one more request of every gate, so the
+gated regions see clock edges during reset. A gate's enable is the OR of its
+registered requests (four at most, the limit is six), with ``test_mode`` on
+the gate's test pin. A request bit is the next-cycle value, raised one cycle
+before the gated registers must capture. Each unit's RTL lists the meaning of
+its bits.
+
+A short always-on branch clocks the request flops, the R1 and W1 leaf gates,
+the valid, credit and pointer bits that must run while idle, the reset
+synchronizers and the core side of the crossings (pacing receiver, ring access
+receiver). Keeping the ungated part small is what meets the idle power limit.
+
+The tree must reach every flop and SRAM clock pin within 350 ps at SS with at
+most 80 ps of skew. The farthest sinks, the egress FIFO in the north-east, are
+about 200 um from the root. The split is 45 ps for the root buffer, 40 ps for
+the gate and 250 ps for the regional tree, 335 ps in all. Clock buffers and
+gates use SLVT cells and clock wires use M5 to M7.
+
+Registers that pass data straight from one region to the next separate at the
+root. The largest such boundaries are W1 to W2 (547 bits), R1 to R2 (691) and
+R4 to the output stage (529). The regions are balanced to about 10 ps at FF on
+these boundaries, or the hold buffers they need are counted in the area.
+
+Floorplan
+=========
+
+The core is sized so that the scan-replaced cells and the macros fill 54% of
+it, with a height 1.4 times its width::
+
+   A_core = (N_flop * a_scan + A_other + A_macro) / 0.54
+   W      = sqrt(A_core / 1.4)
+   H      = 1.4 * W
+
+With the planning estimate of 11,000 flops at 0.3645 um2 (``SDFHx1``), about
+3,400 um2 of other cells, nine 8.36 x 28.0 um macros and one 6.08 x 16.8 um
+macro (2,208.9 um2), the core is about 17,800 um2, or 113 x 158 um. The
+measured cell area and the core outline on the 0.054 x 0.270 um site grid come
+from the first synthesis, and the die margin around the core from the
+floorplan, see runs/ (placeholder: measured area, outline and margin).
+
+The write path runs west to east across the north band and the read path runs
+east to west below it. No wide bus crosses an SRAM, because the macros block
+M1 to M4 and M6 alone cannot carry the crossing traffic. The nine buffer SRAMs
+therefore stand in the south-west corner, below the read path's west end, as
+three columns of three with 2 to 4 um gaps between stacked macros. Their pins
+face 12 um channels that open north onto the corridor where R4 meets the
+output stage. The block is about 49 um wide and 90 um tall. The log SRAM and
+the counters sit in the middle beside the register block, the scrubber in the
+east middle near its port and the arbiter, and the ring node at the north
+edge. Macros sit on the placement grid, flush with a core edge or at least
+14 um from it so that short rows keep their taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 10 38
+
+   * - Edge
+     - Pins, from north to south
+     - Count
+     - Layers
+   * - west
+     - ``m2s_wr_``, then ``s2m_rsp_`` just north of the SRAM block
+     - 1,080
+     - M4, M6
+   * - east
+     - ``dram_wr_``, ``dram_scrub_``, ``dram_rd_``
+     - 1,405
+     - M4, M6
+   * - north
+     - ring ports, ``ref_clk``, ``ref_rst_n``
+     - 138
+     - M5, M7
+   * - south
+     - ``core_clk`` in the middle, ``core_rst_n``, scan and test ports
+     - 40
+     - M5, M7
+
+The west edge is the tightest. About 68 um of it lie north of the SRAM block,
+which at two-track spacing gives 708 positions on M4 and 531 on M6, 1,239 in
+all for 1,080 pins. If pin placement cannot meet that, the SRAM block moves
+14 um in from the west edge and ``s2m_rsp_`` extends south along it.
+
+M8 and M9 carry the power grid and signals use M1 to M7. The SRAMs' M4 supply
+rails are strapped on M5 over each macro and stacked to M8 with via arrays,
+and no strap runs on M6 over a macro. Static IR drop must stay within 2% on
+each rail with 3 mW counted per SRAM, fed at discrete points on the M9 straps.
+Each SRAM input needs about 50 ps of hold, so write masks are tied for
+full-line writes and the hold buffers on the other inputs are counted in the
+area.
+
+Sizes and margins
+=================
+
+Egress FIFO, six entries
+   With registered readies the lines in the loop from the ready decision to
+   the pop that frees an entry are the FIFO head, W2, W1, the line accepted
+   in the decision cycle and the line that may be accepted in the next. That
+   is five lines. One more entry takes a write-back inserted by the arbiter.
+   With ``dram_wr_ready`` held high the head is the only entry in use,
+   ``committed`` stays at 4 and ``m2s_wr_ready`` stays high. A write-back
+   costs one host cycle.
+
+Credits and buffer, 64 and 64 plus two
+   At most 64 host lines can be in the engine at once, so the 64-entry SRAM
+   queue never overflows even with every line in it. The two-entry output
+   stage and R1 to R4 are extra room. The output stage is there for the drain
+   rate, not for capacity. 64 credits sustain the channel's 0.8 lines per
+   cycle while the controller's issue-to-credit loop stays within 80 ns.
+
+``s2m_rsp_ready`` to the SRAM read address, about 520 ps
+   1000 ps less 400 ps of external delay, 30 ps of uncertainty and the SRAM's
+   50 ps address setup. The ready pin sits just north of the SRAM block.
+
+Clock split, 335 ps against 350 ps
+   45 ps root buffer, 40 ps gate and 250 ps for five buffer stages over about
+   200 um. 15 ps remain.
+
+Regional enable path, about 650 ps
+   The request flops must see the clock within 80 ps of the latest sink, at
+   about 255 ps, while the gate sees it at about 45 ps. From 1000 ps that
+   takes about 210 ps, plus 30 ps of uncertainty and about 110 ps of
+   clock-to-output and enable setup, leaving about 650 ps for the OR of four
+   requests and the wire.
+
+DRAM write outputs from the head register
+   External delays are counted from the mean core_clk arrival at the port
+   registers, so an output has 1000 - 500 - 30 = 470 ps after its register's
+   clock. Counted from the ideal clock instead, the 335 ps insertion delay
+   would leave about 135 ps, which a six-way read mux with its select fanned
+   out to 674 bits cannot meet. The head register therefore drives
+   ``dram_wr_addr`` and ``dram_wr_data`` directly and sits at the pins.
+   Referencing inputs to the mean arrival costs hold buffers on up to 1,243
+   input bits whose registers see the clock late, and these are counted in
+   the area.
+
+Throughput, 64 GB/s against 51.2 GB/s
+   One 64-byte line per 1 ns cycle each way is 64 GB/s. A DDR5-6400 channel
+   carries 6400 MT/s x 8 bytes = 51.2 GB/s, 0.8 lines per cycle. Scrub reads
+   and write-backs therefore never throttle the host.
+
+Read latency, 5 cycles against 6
+   Five register stages from ``dram_rd_`` to ``s2m_rsp_valid`` with the buffer
+   empty. The sixth cycle is kept for a transport stage if placed timing needs
+   it.
+
+Ranks
+   Each rank adds 20 counters of 16 bits, about 960 cells, so ``RANKS`` (4 to
+   12) moves the cell count by only about 8% either way. ``RANKS`` is chosen
+   from the first synthesis to come nearest 48,000 cells, and if it cannot,
+   the planned size is corrected, never padded (placeholder: first synthesis
+   count and the chosen ``RANKS``, see runs/).
+
+The design is flat, so no timing script across a hierarchy is needed.
+
+Verification
+============
+
+Reference model
+---------------
+
+A Python reference model gives the encoder, decoder, line class, device,
+error-codeword count and corrected data bit for bit. It runs the signature
+search and keeps the fault proof of the Poison signature section as a test.
+The testbench takes its expected values from the same rules.
+
+Murphi models
+-------------
+
+``make model`` runs the models outside CI with rumur.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Model
+     - Checks
+     - Leaves out
+   * - scrub ownership, message level
+     - one line, two slots, host writes with distinct data, the DRAM
+       controller's per-line order of writes and scrub reads, cancel rules,
+       credits and core reset with discard of earlier reads. Checks that no
+       write-back overwrites a newer host write, that every message is
+       expected in its state, credit conservation and freedom from deadlock.
+     - data contents beyond a version number, line class as a free choice,
+       pacing, the log, more than one line
+   * - write pipeline, cycle level
+     - W1, W2, the six-entry FIFO, the ready and grant rules, the grant-cycle
+       abort and ``write_path_match``. Checks that the FIFO never overflows,
+       that W1 is never overrun, that a stale write-back never follows a host
+       write it should have yielded to, and that a pending write-back is
+       granted within the wait bound.
+     - data, the encoder, address compare beyond one line, a wait bound
+       smaller than 16
+
+(placeholder: model results, state counts and run times, the decisions the
+models forced into this specification, and the test made from each
+counterexample.)
+
+Testbench
+---------
+
+The top-level testbench is self-checking and written from this specification
+and the Interface specification. All runs together stay under 40 seconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Run
+     - Checks
+     - Result
+   * - ``+test=workload``
+     - one line per cycle each way with scrubbing on, ``FIGURE
+       gbytes_per_s``, activity for power
+     - (placeholder)
+   * - ``+test=errors``
+     - every device stuck at 0, stuck at 1 and inverted on clean and poisoned
+       lines, two-device failures
+     - (placeholder)
+   * - ``+test=drain``
+     - host stall and release, one line per cycle out of the buffer,
+       ``FIGURE empty_read_latency_cycles``
+     - (placeholder)
+   * - ``+test=scrub_race``
+     - host write at every cycle offset of a scrub read-modify-write,
+       including the grant cycle
+     - (placeholder)
+   * - ``+test=wait_bound``
+     - write-back against a host that never drops ``m2s_wr_valid``
+     - (placeholder)
+   * - ``+test=ring``
+     - register map, busy and error replies, forwarding
+     - (placeholder)
+   * - ``+test=log``
+     - log rule, limits, drops, counter indexing by subchannel, rank and
+       device, same-cycle outcomes
+     - (placeholder)
+   * - ``+test=resets``
+     - each reset alone and together at minimum length, in mid-traffic, from
+       random states, access in the first cycle after release
+     - (placeholder)
+   * - ``+test=pace_slow``
+     - core_clk at 100 MHz against ref_clk, scrub interval and ref reset
+     - (placeholder)
+
+Project scripts
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Script
+     - Measures
+     - Result
+   * - scan shift simulation
+     - every chain shifts a pattern through in ``shift`` mode
+     - (placeholder)
+   * - four-state reset check
+     - no control output unknown after reset (Icarus)
+     - (placeholder)
+   * - trunk report
+     - insertion delay and skew per region at every corner
+     - (placeholder)
+   * - idle and full power
+     - idle standard-cell power at most 15% of full load
+     - (placeholder)
+   * - SLVT share
+     - at most 32% of cells
+     - (placeholder)
+   * - utilization
+     - 54% at the floorplan, keep-outs, pin sides, macro orientation
+     - (placeholder)
