@@ -86,6 +86,7 @@ module northing_ecc
   line_class_t          r4_class;
   logic [3:0]           r4_device;
   logic [3:0]           r4_error_codewords;
+  logic                 r3_host_valid;
 
   // scrub write-back into the write arbiter
   logic                 writeback_request;
@@ -211,6 +212,7 @@ module northing_ecc
     .r4_class,
     .r4_device,
     .r4_error_codewords,
+    .r3_host_valid,
     .clock_request (read_request)
   );
 
@@ -218,6 +220,7 @@ module northing_ecc
     .core_clk,
     .clk_buffer,
     .core_reset,
+    .r3_host_valid,
     .r4_valid,
     .r4_scrub,
     .r4_tag,

@@ -18,6 +18,7 @@ module northing_read
   output line_class_t          r4_class,
   output logic [3:0]           r4_device,
   output logic [3:0]           r4_error_codewords,
+  output logic                 r3_host_valid,
   output logic [2:0]           clock_request
 );
 
@@ -195,6 +196,9 @@ module northing_read
     .device         (device),
     .data_out       (corrected_data)
   );
+
+  // early sign of a host line for the response buffer's clock gate
+  assign r3_host_valid = r3_valid && !r3_scrub;
 
   always_ff @(posedge clk_read) begin
     r4_data <= corrected_data;
