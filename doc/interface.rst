@@ -760,7 +760,15 @@ Integration requirements
   than a write returns the written data, and one transferred earlier returns
   the data before it. Transfers in one cycle may be ordered either way.
 * The DRAM controller presents a return only while it holds a credit, and
-  adds one credit for each cycle with ``dram_rd_credit`` high.
+  adds one credit for each cycle with ``dram_rd_credit`` high. It ignores
+  ``dram_rd_credit`` while ``core_rst_n`` is low, because the engine's own
+  reset takes effect two or three cycles after the pin falls.
+* The DRAM controller presents no return while ``core_rst_n`` is low or in the
+  eight core_clk cycles after it rises, because the R1 capture stays off until
+  the engine's reset ends, and a return in that window would be lost with its
+  credit.
+* The DRAM controller returns two scrub reads of one line in the order they
+  were requested, since returns are matched to the older outstanding read.
 * The DRAM controller returns every read with its line address on
   ``dram_rd_addr``, a host read with ``dram_rd_scrub`` low and its tag, and a
   scrub read with ``dram_rd_scrub`` high.
