@@ -725,7 +725,7 @@ reset, and the scrubber counts no ticks for a ref reset or a core reset.
      - Minimum
      - Effect
    * - ``core_rst_n``
-     - 8 core_clk cycles
+     - 32 core_clk cycles
      - Clears the write path, read path, buffer, credit count, scrubber, log,
        counters, totals and registers. Writes not yet transferred on
        ``dram_wr_``, returns in flight and waiting responses are lost.
@@ -746,8 +746,12 @@ reset, and the scrubber counts no ticks for a ref reset or a core reset.
 
 Eight cycles cover the two or three edges of assertion, the registered reset
 request that opens every clock gate, and the reset edge in the gated regions.
-At 1.0 GHz they also make the core's reset state, as seen by the ring node,
-longer than one ring_clk period.
+The core reset needs more. The ring node refuses requests only once the core's
+reset state has crossed to ring_clk, up to about two ring_clk periods after
+``core_rst_n`` falls, so a request accepted in that window reaches the core.
+The core drops it only if its own reset ends more than two core_clk cycles
+after the request arrives, which needs the reset to last longer than about
+20 ns. Thirty-two cycles give 32 ns at 1.0 GHz and more at any slower core_clk.
 
 Integration requirements
 ========================
