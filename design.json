@@ -3,7 +3,11 @@
   "files": [
     "rtl/northing_ecc_pkg.sv",
     "rtl/northing_signature_pkg.sv",
+    "rtl/buffer_credit_return.sv",
+    "rtl/buffer_queue_memory.sv",
     "rtl/clock_gate.sv",
+    "rtl/log_device_counters.sv",
+    "rtl/log_saturating_counter.sv",
     "rtl/northing_buffer.sv",
     "rtl/northing_clocking.sv",
     "rtl/northing_ecc.sv",
@@ -14,9 +18,19 @@
     "rtl/northing_ring.sv",
     "rtl/northing_scrub.sv",
     "rtl/northing_write.sv",
+    "rtl/read_classify.sv",
+    "rtl/reset_synchronizer.sv",
+    "rtl/rs_encoder.sv",
+    "rtl/rs_locate.sv",
+    "rtl/rs_syndrome.sv",
+    "rtl/scrub_pace_receiver.sv",
+    "rtl/scrub_slots.sv",
+    "rtl/scrub_walk.sv",
     "rtl/sram_32x46_2p.sv",
     "rtl/sram_64x64_2p.sv",
-    "rtl/sync_cell.sv"
+    "rtl/sync_cell.sv",
+    "rtl/write_arbiter.sv",
+    "rtl/write_egress_fifo.sv"
   ],
   "inc": [],
   "clocks": [

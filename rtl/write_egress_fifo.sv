@@ -105,8 +105,12 @@ module write_egress_fifo
       .gated_clk   (clk_behind[index])
     );
 
+    logic [ENTRY_BITS-1:0] entry;
+
     always_ff @(posedge clk_behind[index])
-      behind_entry[index] <= {push_addr, push_line};
+      entry <= {push_addr, push_line};
+
+    assign behind_entry[index] = entry;
   end
 
   // the head register drives the port with nothing after it
