@@ -31,7 +31,7 @@ WORK = os.path.join(REPO, "build/checks/reset_x")
 NETLISTS = ["1_synth.v", "1_2_yosys.v"]
 
 CLOCKS = {"core_clk": 1.0, "ring_clk": 10.0, "ref_clk": 40.0}
-RESETS = {"core_rst_n": ("core_clk", 8), "ring_rst_n": ("ring_clk", 8), "ref_rst_n": ("ref_clk", 8)}
+RESETS = {"core_rst_n": ("core_clk", 32), "ring_rst_n": ("ring_clk", 8), "ref_rst_n": ("ref_clk", 8)}
 OUTPUTS = [
     ("m2s_wr_ready", 1, "core_rst_n"),
     ("s2m_rsp_valid", 1, "core_rst_n"),
