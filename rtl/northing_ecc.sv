@@ -1,7 +1,7 @@
 module northing_ecc
   import northing_ecc_pkg::*;
 #(
-  parameter int RANKS = 8
+  parameter int RANKS = 5
 ) (
   // clocks, resets and test
   input  logic                   core_clk,
