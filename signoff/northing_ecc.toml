@@ -29,3 +29,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after global placement"
+
+# test ports in func: timed at core_clk so that the flow also repairs the shift paths
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

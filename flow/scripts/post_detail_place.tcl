@@ -1,0 +1,2 @@
+# cells added by repair and legalisation join the supplies
+global_connect
