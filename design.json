@@ -80,7 +80,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=errors",
+      "+test=drain",
+      "+test=scrub_race",
+      "+test=wait_bound",
+      "+test=ring",
+      "+test=log",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=phases",
+      "+test=pace_slow",
+      "+test=scrub",
+      "+test=random +seed=5"
     ]
   },
   "spec": "doc/plan.rst",

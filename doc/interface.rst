@@ -484,7 +484,9 @@ Outcomes where requests meet
        ``LOG_STATUS[5:0]`` is nonzero the head changes only by a ``LOG_POP``
        write
    * - device counter increment and clear in one cycle
-     - the counter ends at 1
+     - the clear acts first, then the line: the line finds the counter zero,
+       so a corrected line is logged if the log has room, and the counter
+       ends at 1
    * - line total increment and clear in one cycle
      - the total ends at 1
    * - dropped-line increment and clear in one cycle
