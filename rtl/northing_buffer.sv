@@ -4,6 +4,7 @@ module northing_buffer
   input  logic                 core_clk,
   input  logic                 clk_buffer,
   input  logic                 core_reset,
+  input  logic                 test_mode,
   input  logic                 r3_host_valid,
   input  logic                 r4_valid,
   input  logic                 r4_scrub,
@@ -101,12 +102,30 @@ module northing_buffer
   assign head_load = (pop && (second_valid || incoming_valid)) || (!head_valid && incoming_valid);
   assign second_load = incoming_valid && (pop || !second_valid);
 
-  always_ff @(posedge clk_buffer) begin
-    if (head_load)
-      head <= second_valid ? second : incoming;
-    if (second_load)
-      second <= incoming;
-  end
+  // each entry has a leaf gate under clk_buffer, so that s2m_rsp_ready reaches two
+  // gate enables instead of the selects of 1,058 hold muxes
+  logic clk_head;
+  logic clk_second;
+
+  clock_gate u_head_gate (
+    .clk         (clk_buffer),
+    .enable      (head_load),
+    .test_enable (test_mode),
+    .gated_clk   (clk_head)
+  );
+
+  clock_gate u_second_gate (
+    .clk         (clk_buffer),
+    .enable      (second_load),
+    .test_enable (test_mode),
+    .gated_clk   (clk_second)
+  );
+
+  always_ff @(posedge clk_head)
+    head <= second_valid ? second : incoming;
+
+  always_ff @(posedge clk_second)
+    second <= incoming;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin

@@ -220,6 +220,7 @@ module northing_ecc
     .core_clk,
     .clk_buffer,
     .core_reset,
+    .test_mode,
     .r3_host_valid,
     .r4_valid,
     .r4_scrub,
