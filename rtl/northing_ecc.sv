@@ -1,7 +1,7 @@
 module northing_ecc
   import northing_ecc_pkg::*;
 #(
-  parameter int RANKS = 5
+  parameter int RANKS = 7
 ) (
   // clocks, resets and test
   input  logic                   core_clk,
