@@ -165,6 +165,8 @@
   bit              disabled_read_reported = 1'b0;
   longint          scrub_raises = 0;
   longint          scrub_issues = 0;
+  longint          scrub_line_repeats = 0;
+  longint          ref_edges = 0;
 
   // configuration mirrors
   logic                 mirror_enable = 1'b0;
@@ -209,8 +211,10 @@
 
   event core_sampled;
 
-  always @(posedge ref_clk)
+  always @(posedge ref_clk) begin
     last_ref_edge = $realtime;
+    ref_edges++;
+  end
 
   // sampling edge
   always @(posedge core_clk) begin
@@ -531,6 +535,8 @@
     foreach (scrub_records[id]) begin
       if (!scrub_records[id].returned)
         outstanding++;
+      if (!scrub_records[id].returned && scrub_records[id].addr == addr)
+        scrub_line_repeats++;
     end
     if (outstanding >= 2)
       fail($sformatf("scrub read of %h issued with two reads outstanding", addr));

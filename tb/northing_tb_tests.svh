@@ -990,9 +990,14 @@
     reg_expect(counter_address(1, 1, 2), 0);
     drain_log();
 
-    // clearing a counter logs its next corrected line again
+    // clearing a counter logs its next corrected line again, and leaves every other counter as it was
+    corrected_lines(0, 0, 6, 2, 780);
+    wait_quiet();
+    drain_log();
     reg_write(counter_address(0, 0, 4), 0);
     reg_expect(counter_address(0, 0, 4), 0);
+    reg_expect(counter_address(0, 0, 6), 2);
+    check_all_counters();
     corrected_lines(0, 0, 4, 3, 800);
     wait_quiet();
     reg_expect(REG_LOG_STATUS, {16'd9, 16'd1});
@@ -1083,6 +1088,16 @@
     corrected_lines(0, 3, 3, 1, 100000);
     wait_quiet();
     reg_expect(REG_LOG_STATUS, 0);
+
+    // a second counter, on the other subchannel
+    stream_lines(fail_device(encode_line(random_data(), 1'b0), 4, FAULT_INVERT), 65540, 1, 2, 200000);
+    wait_quiet(80000);
+    reg_expect(counter_address(1, 2, 4), 32'hffff);
+    drain_log();
+    corrected_lines(1, 2, 4, 1, 300000);
+    wait_quiet();
+    reg_expect(REG_LOG_STATUS, 0);
+    reg_expect(counter_address(1, 2, 4), 32'hffff);
     uncorrectable_lines(32, 110000);
     stream_lines(uncorrectable_raw, 65540, 1, 4, 120000);
     wait_quiet(80000);
@@ -1203,6 +1218,25 @@
     if (scrub_raises < 20)
       fail($sformatf("only %0d scrub reads around the ref resets", scrub_raises));
     pacing_check = 1'b0;
+    scrub_off();
+    wait_quiet();
+
+    // the pacing reset ends at the fourth or fifth ref_clk edge after release, so with an interval of 1
+    // the first read after it comes with the fifth or sixth edge
+    restore_scrub(scrub_start, 1);
+    for (int trial = 0; trial < 2; trial++) begin
+      longint release_edge;
+      longint raises_before;
+      wait_cycles(200 + 90 * trial);
+      ref_reset_pulse(8);
+      release_edge = ref_edges;
+      raises_before = scrub_raises;
+      while (scrub_raises == raises_before && ref_edges - release_edge < 12)
+        @(core_sampled);
+      if (ref_edges - release_edge < 5 || ref_edges - release_edge > 6)
+        fail($sformatf("first scrub read after a ref reset came after ref_clk edge %0d from release, expected 5 or 6",
+                       ref_edges - release_edge));
+    end
     scrub_off();
     wait_quiet();
 
@@ -1455,6 +1489,10 @@
     logic [ADDR_BITS-1:0] addr;
     logic [DATA_BITS-1:0] data;
     longint writebacks_before;
+    longint issues_before;
+    longint repeats_before;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
     int passes_target;
 
     // 24 lines: clean, corrected, uncorrectable, poisoned and poisoned on a failed device
@@ -1549,6 +1587,30 @@
     wait_cycles(1500);
     scrub_off();
     wait_quiet();
+
+    // a range of one line with slow returns: both slots hold that line, the older read takes the
+    // first return and every read is written back after its own return
+    addr = line_address(1, 1, 29'h3400);
+    set_fault(addr, 6, FAULT_INVERT);
+    scrub_configure(addr, addr, 1);
+    issues_before = scrub_issues;
+    repeats_before = scrub_line_repeats;
+    writebacks_before = writeback_writes;
+    reg_read(REG_SCRUB_STATUS, status_before);
+    scrub_on();
+    wait_cycles(1500);
+    scrub_off();
+    wait_quiet();
+    if (scrub_line_repeats == repeats_before)
+      fail("bench: no second scrub read of the single line while the first was outstanding");
+    if (scrub_issues - issues_before < 20)
+      fail($sformatf("only %0d scrub reads of a single-line range in 1500 cycles", scrub_issues - issues_before));
+    reg_read(REG_SCRUB_STATUS, status_after);
+    if (writeback_writes - writebacks_before + status_after[31:16] - status_before[31:16] != scrub_issues - issues_before)
+      fail($sformatf("%0d write-backs and %0d cancels for %0d scrub reads of one corrected line",
+                     writeback_writes - writebacks_before, status_after[31:16] - status_before[31:16],
+                     scrub_issues - issues_before));
+    scrub_configure(base, base + 34'd19, 1);
 
     // enable restarts the walk at scrub_start
     scrub_latency_min = 3;
