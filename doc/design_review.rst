@@ -17,7 +17,7 @@ specification or the Northing-ECC interface specification.
      - Failing case
      - Severity
      - Fix
-     - Cover
+     - Covered by
    * - O1
      - A poisoned all-zero line with its signature on devices 8 and 9 reads,
        after device 8 fails, as one error on device 9 in every codeword. It is
@@ -26,7 +26,8 @@ specification or the Northing-ECC interface specification.
      - The signature uses a different device pair in each codeword, poison is
        tested before correction and tolerates one failed device, and the
        values come from an exhaustive search in the reference model.
-     - reference model fault proof, ``+test=errors``
+     - fault proof of the reference model (``model/test_signature.py``),
+       ``+test=errors``
    * - O2
      - A scrub read of line L returns and waits in its slot. A host write to L
        then reaches the arbiter first, and the stale write-back follows it to
@@ -35,7 +36,7 @@ specification or the Northing-ECC interface specification.
      - The scrubber owns L from the read transfer until the write-back is
        loaded into W1. A host write to L in that window, or in the write path
        at the read transfer, cancels the write-back.
-     - scrub ownership model, ``+test=scrub_race``
+     - ``+test=scrub_race``, Murphi model ``scrub_order``
    * - O3
      - With registered readies the loop from the ready decision to the pop
        holds five lines against four FIFO entries, so ``m2s_wr_ready`` drops
@@ -44,8 +45,8 @@ specification or the Northing-ECC interface specification.
      - serious
      - Six FIFO entries. The grant is decided a cycle ahead and clears
        ``m2s_wr_ready`` for the load cycle.
-     - ``+test=workload`` with scrubbing on, ``+test=wait_bound``, write
-       pipeline model
+     - ``+test=workload`` (full-rate host phase with scrubbing on),
+       ``+test=wait_bound``, Murphi model ``scrub_order``
    * - O4
      - A registered ``s2m_rsp_ready`` tells the output stage of a pop a cycle
        late, so after a short host stall the buffer drains at two lines in
@@ -53,7 +54,9 @@ specification or the Northing-ECC interface specification.
      - serious
      - The port's ready advances the output stage and the SRAM read pointer
        in the same cycle, a 520 ps path.
-     - ``+test=drain``
+     - ``+test=drain``, Murphi model ``credit_loop``. Placed timing of run
+       ``place-1`` missed by 48.77 ps on this path; with leaf gates on the
+       output-stage entries ``place-3`` meets setup (placement record).
    * - O5
      - One failed device fills the 32 log entries with corrected lines in 32
        cycles, and every later uncorrectable address is dropped.
@@ -66,7 +69,7 @@ specification or the Northing-ECC interface specification.
        after the read returns, escapes the earlier cancel rule.
      - serious
      - As O2.
-     - As O2.
+     - ``+test=scrub_race``, Murphi model ``scrub_order``
    * - L2
      - With every request low during reset no regional gate opens, so gated
        registers keep their power-up values. A counter that starts at all ones
@@ -75,8 +78,8 @@ specification or the Northing-ECC interface specification.
      - A registered copy of ``core_reset`` is a request of every regional
        gate. The leaf-gated R1 and W1 hold only data, and their valid bits
        run on the always-on clock.
-     - four-state reset check, ``+test=resets`` on the netlist from random
-       and all-ones states
+     - ``scripts/reset_x_check.py`` on the RTL and the synthesized
+       netlist, ``+test=resets`` from a random initial state
    * - L3
      - A core reset alone breaks the credit loop. Reads hang if the
        controller holds no credits afterwards, the buffer overfills if it
@@ -84,8 +87,9 @@ specification or the Northing-ECC interface specification.
      - serious
      - The controller's credit count resets with ``core_rst_n``. The R1 leaf
        gate and ``dram_rd_credit`` are held off during reset.
-     - ``+test=resets`` with the buffer full and an access in the first cycle
-       after release
+     - ``+test=resets`` (buffer full, reads outstanding, stale returns
+       during the reset, an access in the first allowed cycle), Murphi model
+       ``credit_loop``
    * - L4
      - A ring reset returns the request toggle to 0, which the core sees as a
        new access. A ref reset changes every Gray bit at once, which the core
@@ -94,19 +98,21 @@ specification or the Northing-ECC interface specification.
      - Each domain's reset state is carried across. While either side is in
        reset the receiver reloads its history from the synchronizer output,
        and the ring node answers with error or busy replies.
-     - ``+test=resets``, ``+test=ring``, ``+test=pace_slow``
+     - ``+test=phases``, ``+test=ring`` (core reset during a pending
+       access)
    * - L5
      - The write-back overrun of O3, seen from the ingress side.
      - serious
      - As O3.
-     - As O3.
+     - ``+test=wait_bound``, Murphi model ``scrub_order``
    * - B1
      - 11,000 scan flops at 0.3645 um2, about 3,400 um2 of other cells and
        2,209 um2 of macros fill 61% of the planned 106 x 148 um core, not 54%.
      - serious
      - The core is sized from the scan-replaced area and the macros at 54%,
        about 113 x 158 um, and fixed from the first synthesis.
-     - utilization script at the floorplan, first synthesis record in runs/
+     - ``scripts/check_placement.py`` and the placement run record
+       (``place-3``: core 118.530 x 166.050 um, 54.07% measured)
    * - B2
      - With the SRAMs between R4 and the output stage, about 1,060 wires cross
        a column of three macros on M6 alone, which has about 980 usable
@@ -115,15 +121,15 @@ specification or the Northing-ECC interface specification.
      - No wide bus crosses an SRAM. The SRAMs stand in the south-west corner
        with their pins on channels that open north, gaps between stacked
        macros and no M6 straps over them.
-     - global-route overflow and congestion map of the first placement, in
-       runs/
+     - congestion figures of the placement run record (global-route
+       overflow 0 in all three runs)
    * - B3
      - The clock split left 150 ps for regional trees that need about 250 ps
        to reach sinks 200 um from the root, so RVT clock cells miss 350 ps.
      - serious
      - 45 ps root, 40 ps gate and 250 ps regional, with SLVT clock cells and
        clock wires on M5 to M7.
-     - trunk report at every corner after the first clock tree
+     - clock-tree run, not run yet
    * - B4
      - ``RANKS`` moves the cell count by too little to reach 48,000 if the
        estimate is off. With two subchannels a rank is about 960 cells, 8%
@@ -131,7 +137,8 @@ specification or the Northing-ECC interface specification.
      - minor
      - The first synthesis count is reported. If ``RANKS`` cannot bring it
        near 48,000, the planned size is corrected, never padded.
-     - cell count in the first synthesis record in runs/
+     - run record "Synthesis: cell count and RANKS" (about 1,600 to 2,300
+       cells a rank; 49,032 cells at ``RANKS`` 7)
    * - B5
      - About 1,770 bits pass register to register between regions whose
        clocks split at the root. 40 ps of skew at FF would need about two
@@ -139,7 +146,7 @@ specification or the Northing-ECC interface specification.
      - minor
      - The regions are balanced to about 10 ps at FF on these boundaries, or
        the buffers are counted in the area.
-     - hold at FF and hold buffer count after the first clock tree, in runs/
+     - clock-tree run, not run yet
    * - F1
      - A host write to L is accepted in the grant cycle of a write-back to L.
        The write-back wins the arbiter and ``m2s_wr_ready`` falls only in the
@@ -148,14 +155,16 @@ specification or the Northing-ECC interface specification.
      - serious
      - Ownership lasts until the write-back is loaded into W1. The host line
        in W1 in the load cycle aborts the load and cancels the slot.
-     - ``+test=scrub_race``
+     - ``+test=scrub_race`` (grant cycle at the wait bound), Murphi model
+       ``scrub_order``
    * - F2
      - Reads issued before a core reset return after it, with old tags and no
        credit behind them.
      - serious
      - The interface requires the controller to discard every read issued
        before a core reset.
-     - ``+test=resets``
+     - ``+test=resets`` (stale returns during a core reset), Murphi model
+       ``credit_loop``
    * - F3
      - The asynchronous assertion of a reset drives the synchronous resets
        untimed, and a stale FIFO entry is sent to DRAM.
@@ -163,8 +172,8 @@ specification or the Northing-ECC interface specification.
      - Each synchronizer output is resampled by two flops without
        asynchronous reset, which drive every synchronous reset and clock
        enable request, so both edges are timed.
-     - ``+test=resets``, sign-off setup and hold, where the reset paths are
-       ordinary timed paths
+     - ``+test=resets``, ``+test=phases``. Setup and hold of the reset
+       paths with a clock tree not run yet.
    * - F4
      - A host read overtakes an accepted write to the same line that has not
        yet left the engine.
@@ -172,8 +181,8 @@ specification or the Northing-ECC interface specification.
      - The interface orders a write only from its ``dram_wr_`` transfer, and
        the transaction layer withholds its completion and reads of the line
        until then.
-     - ``+test=workload`` checks the order of ``dram_wr_`` transfers. The
-       rest is not testable at the engine's ports.
+     - the Interface specification's rule only (Integration
+       requirements). It cannot be tested at the engine's ports.
    * - F5
      - With the insertion delay counted, the DRAM write outputs have about
        135 ps, and a six-entry read mux sits between flop and port.
@@ -182,11 +191,12 @@ specification or the Northing-ECC interface specification.
        ``dram_wr_data`` directly. Port budgets count from the mean clock
        arrival at the port registers, and the input hold buffers are counted
        in the area.
-     - placed timing with port budgets, run records in runs/
+     - placed timing of ``place-3`` with ideal clocks meets setup on every
+       port path. Port budgets with a clock tree not run yet.
    * - F6
      - The error counters merge the devices of the channel's two
        subchannels, so a failing device cannot be told from its neighbour.
      - minor
      - Counters are indexed by subchannel (address bit 0), rank and device,
        and ``RANKS`` is chosen again from the first synthesis.
-     - ``+test=log``
+     - ``+test=log``, run record "Synthesis: cell count and RANKS"

@@ -309,13 +309,17 @@ off this path, and the current cycle's pop is not counted. Then:
   ``m2s_wr_valid`` is low or the request has waited ``SCRUB_WAIT_BOUND`` (16)
   cycles.
 
-The grant is a flop. In ``G+1`` ``m2s_wr_ready`` is low and W1 is loaded with
-``writeback_addr``, ``writeback_data`` and ``writeback_poison`` unless
-``writeback_abort`` is high. ``writeback_taken`` pulses in ``G+1`` when it is
-loaded. A host line transferred in ``G`` is in W1 during ``G+1``. The
-scrubber compares it with the presented write-back (``w1_host_valid``,
-``w1_addr``) and raises ``writeback_abort`` in the same cycle when they
-match, so the stale write-back never follows the newer host line.
+The grant is a flop. In ``G+1`` ``m2s_wr_ready`` is low, and W1 is loaded
+with ``writeback_addr``, ``writeback_data`` and ``writeback_poison`` only if
+``writeback_request`` is still high and ``writeback_abort`` is low.
+``writeback_taken`` pulses in ``G+1`` when it is loaded. A host line
+transferred in ``G-1`` is in W1 during ``G`` and cancels a matching slot then,
+so that slot is no longer pending in ``G+1``. The write-back presented in
+``G+1`` may therefore be the other slot's. A host line transferred in ``G`` is
+in W1 during ``G+1``. The scrubber compares it with the presented write-back
+(``w1_host_valid``, ``w1_addr``) and raises ``writeback_abort`` in the same
+cycle when they match, so the stale write-back never follows the newer host
+line.
 
 ``write_path_match`` is high when any valid W1, W2 or FIFO entry holds
 ``dram_scrub_addr``. The scrubber samples it in the cycle a scrub read is
@@ -533,6 +537,14 @@ the gate's test pin. A request bit is the next-cycle value, raised one cycle
 before the gated registers must capture. Each unit's RTL lists the meaning of
 its bits.
 
+Below two regional gates, storage entries have leaf gates of their own in
+place of hold muxes: each of the six egress FIFO entries under ``clk_write``,
+enabled by its write select (the head by its load, which includes
+``dram_wr_ready``), and both output-stage entries under ``clk_buffer``, so that
+``s2m_rsp_ready`` reaches two gate enables instead of the selects of 1,058
+bits. These save about 11,000 cells and keep both port readies off wide
+fan-outs.
+
 A short always-on branch clocks the request flops, the R1 and W1 leaf gates,
 the valid, credit and pointer bits that must run while idle, the reset
 synchronizers and the core side of the crossings (pacing receiver, ring access
@@ -561,10 +573,34 @@ it, with a height 1.4 times its width::
 
 With the planning estimate of 11,000 flops at 0.3645 um2 (``SDFHx1``), about
 3,400 um2 of other cells, nine 8.36 x 28.0 um macros and one 6.08 x 16.8 um
-macro (2,208.9 um2), the core is about 17,800 um2, or 113 x 158 um. The
-measured cell area and the core outline on the 0.054 x 0.270 um site grid come
-from the first synthesis, and the die margin around the core from the
-floorplan, see runs/ (placeholder: measured area, outline and margin).
+macro (2,208.9 um2), the core is about 17,800 um2, or 113 x 158 um.
+
+The flow applies the same rule to the synthesized netlist, with every flop
+but the synchronizers counted at the scan flop's area, and rounds the width
+up to whole sites and the height up to whole rows of the 0.054 x 0.270 um
+grid. A margin of 2.16 um on each side gives the die. The table gives the
+figures of run ``place-3`` (commit ``74ab31f``, ``RANKS`` 7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - place-3
+   * - standard cells of the netlist
+     - 7,442.3 um2
+   * - added by scan replacement
+     - 960.7 um2
+   * - macros
+     - 2,208.9 um2
+   * - total
+     - 10,611.9 um2
+   * - core needed at 54%
+     - 19,652 um2
+   * - core, 2,195 sites by 615 rows
+     - 118.530 x 166.050 um (19,682 um2, 53.9%)
+   * - die
+     - 122.850 x 170.370 um
 
 The write path runs west to east across the north band and the read path runs
 east to west below it. No wide bus crosses an SRAM, because the macros block
@@ -672,11 +708,15 @@ Read latency, 5 cycles against 6
    it.
 
 Ranks
-   Each rank adds 20 counters of 16 bits, about 960 cells, so ``RANKS`` (4 to
-   12) moves the cell count by only about 8% either way. ``RANKS`` is chosen
-   from the first synthesis to come nearest 48,000 cells, and if it cannot,
-   the planned size is corrected, never padded (placeholder: first synthesis
-   count and the chosen ``RANKS``, see runs/).
+   Each rank adds 20 counters of 16 bits, ten devices on each of two
+   subchannels. The first synthesis measured about 1,600 cells a rank against
+   the 960 estimated, so ``RANKS`` (4 to 12) moves the cell count by about 13%
+   either way. ``RANKS`` is chosen from the first synthesis to come nearest
+   48,000 cells, and if it cannot, the planned size is corrected, never
+   padded. ``RANKS`` 5 came nearest in the first synthesis, with 47,438 cells
+   (commit ``ee2a983``). Leaf gates on the response buffer's output stage then
+   removed about 3,000 cells, and ``RANKS`` 7 came nearest again, with 49,032
+   cells (commit ``74ab31f``, run record "Synthesis: cell count and RANKS").
 
 The design is flat, so no timing script across a hierarchy is needed.
 
@@ -694,108 +734,275 @@ The testbench takes its expected values from the same rules.
 Murphi models
 -------------
 
-``make model`` runs the models outside CI with rumur.
+``make model-murphi`` runs two models with rumur, outside CI, with
+stuck-state deadlock detection on. Each rule is one core_clk cycle in which
+every input is chosen freely. The script fails when a model reports an error or
+runs past 300 s. It also builds each model with its ``BROKEN`` constant set and
+fails unless the expected counterexample appears.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 16 44 40
 
    * - Model
      - Checks
      - Leaves out
-   * - scrub ownership, message level
-     - one line, two slots, host writes with distinct data, the DRAM
-       controller's per-line order of writes and scrub reads, cancel rules,
-       credits and core reset with discard of earlier reads. Checks that no
-       write-back overwrites a newer host write, that every message is
-       expected in its state, credit conservation and freedom from deadlock.
-     - data contents beyond a version number, line class as a free choice,
-       pacing, the log, more than one line
-   * - write pipeline, cycle level
-     - W1, W2, the six-entry FIFO, the ready and grant rules, the grant-cycle
-       abort and ``write_path_match``. Checks that the FIFO never overflows,
-       that W1 is never overrun, that a stale write-back never follows a host
-       write it should have yielded to, and that a pending write-back is
-       granted within the wait bound.
-     - data, the encoder, address compare beyond one line, a wait bound
-       smaller than 16
+   * - ``scrub_order``, scrub read-modify-write against host writes
+     - W1, W2, the six-entry FIFO, the ready and grant rules, ownership,
+       cancel, the load-cycle abort and ``write_path_match``. At quiescence
+       DRAM holds the newest host write of every line, a write-back never
+       changes a line's data, host writes reach DRAM in acceptance order, the
+       FIFO never overflows, no host line is accepted while the grant holds
+       ``m2s_wr_ready`` low, the write-back wait is bounded and the write path
+       can always drain.
+     - one slot instead of two, the scrubbed line and one other, three host
+       writes, a wait bound of 2 instead of 16, the read path folded into a
+       return 1 to 3 cycles after the read, data as the version of the host
+       write, line class as write-back needed or not, resets and poison
+   * - ``credit_loop``, read credits and response buffer across a core reset
+     - credit conservation in every state, no buffer overflow or output-stage
+       overrun, responses in return order with none lost or repeated, the
+       controller never above the credit count, no return after a reset of a
+       read issued before it, and every credit can come home.
+     - 3 credits and 3 queue entries instead of 64, two read path stages
+       instead of four, data, the reset as one step seen by both sides in the
+       same cycle (no synchronizer delay, no length), at most one read issued
+       and one credit received a cycle
 
-(placeholder: model results, state counts and run times, the decisions the
-models forced into this specification, and the test made from each
-counterexample.)
+The figures are from one run of ``model/murphi/run.sh``, 7 s of wall time in
+all with compilation, except the 4-credit run, which was made by hand outside
+the script. Every model finished in under a second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - Model
+     - States
+     - Rules fired
+     - Result
+   * - ``scrub_order``
+     - 2,737
+     - 17,726
+     - no error, liveness proved
+   * - ``credit_loop``
+     - 1,092
+     - 8,172
+     - no error, liveness proved
+   * - ``credit_loop`` at 4 credits, by hand
+     - 5,104
+     - 50,304
+     - no error
+   * - ``scrub_order``, ``BROKEN``
+     - 2,307
+     - 14,130
+     - "scrub write-back overwrites a newer host write" after 10 cycles
+   * - ``credit_loop``, ``BROKEN``
+     - 15
+     - 36
+     - "read issued before the reset returns after it" after 3 steps
+
+Four mutations made by hand were each caught: no ``write_path_match`` at the
+read transfer, no wait bound on the grant, freed credits dropped, and a bypass
+that ignores the output stage's second entry. A bypass that ignores a queue
+read in flight was not caught. With 3 credits and the modelled loop latency no
+host line reaches R4 while a queue read is in flight with the queue empty, so
+the model cannot show that the term is needed. It is kept as a precaution.
+
+The models forced these rules into the specifications.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Rule
+     - Given in
+   * - W1 is loaded in ``G+1`` only if the write-back is still pending and
+       not aborted, because a slot can be cancelled in ``G`` by the host line
+       then in W1.
+     - Write path
+   * - ``dram_scrub_`` and ``dram_wr_`` transfers of one line in one cycle may
+       be ordered either way. The write is then at the FIFO head, so
+       ``write_path_match`` cancels the write-back.
+     - Interface specification, Outcomes where requests meet
+   * - Two scrub reads of one line return in the order they were requested,
+       because returns are matched to the older slot. An early return of the
+       newer read would let the older slot write stale data back. This case
+       needs two slots, so it was found in ``scrub_order`` but not modelled.
+     - Interface specification, Integration requirements
+   * - The controller discards reads issued before a core reset, ignores
+       ``dram_rd_credit`` while ``core_rst_n`` is low and presents no return
+       in the eight cycles after it rises. The last two come from the
+       engine's reset delay, which ``credit_loop`` does not model.
+     - Interface specification, Integration requirements
+
+Each counterexample became a testbench case. The ``scrub_order`` trace ends
+ownership at the grant, and a host write to the scrubbed line accepted in the
+grant cycle is overwritten by the stale write-back. ``+test=scrub_race``
+holds ``m2s_wr_valid`` high with writes to other lines for the 16-cycle wait
+and writes the scrubbed line in the forced grant cycle, and it expects the
+write-back cancelled, ``scrub_cancels`` incremented and the host data in
+DRAM. The ``credit_loop`` trace keeps a read across a core reset. Its return
+after the release would free a credit that does not exist or give the host a
+response it never requested. ``+test=resets`` resets the core with the
+buffer full and reads outstanding, presents stale returns during the reset,
+and requires exactly 64 credits back and no response to a tag from before
+the reset.
 
 Testbench
 ---------
 
 The top-level testbench is self-checking and written from this specification
-and the Interface specification. All runs together stay under 40 seconds.
+and the Interface specification. Its twelve runs are listed in
+``tb/plusargs.txt``. All twelve pass under
+``signoff run signoff/northing_ecc.toml --only lock,design,bench`` at commit
+``7944bdb``. The resets and random runs hold each reset for its minimum, 32
+core_clk cycles for the core and 8 cycles of its own clock for the ring and
+the pacing counter.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 60 20
+   :widths: 18 58 14 10
 
    * - Run
      - Checks
+     - Review
      - Result
    * - ``+test=workload``
-     - one line per cycle each way with scrubbing on, ``FIGURE
-       gbytes_per_s``, activity for power
-     - (placeholder)
+     - one line per cycle each way over 2,000 cycles, response latency of
+       exactly 5 cycles with the host always ready, a full-rate host phase
+       with scrubbing on in which ``m2s_wr_ready`` drops at most once per
+       write-back, an idle stretch with every output idle
+     - O3
+     - pass
    * - ``+test=errors``
-     - every device stuck at 0, stuck at 1 and inverted on clean and poisoned
-       lines, two-device failures
-     - (placeholder)
+     - every device with random, stuck-at-0, stuck-at-1 and inverted values
+       on clean and poisoned random, all-zero and all-one lines, two failed
+       devices, 344 decoder and 48 encoder vectors from the reference model,
+       log and counters compared
+     - O1
+     - pass
    * - ``+test=drain``
-     - host stall and release, one line per cycle out of the buffer,
-       ``FIGURE empty_read_latency_cycles``
-     - (placeholder)
+     - 64 lines in flight with no credit returned, then 64 responses on 64
+       consecutive edges, random stalls on every port
+     - O4
+     - pass
    * - ``+test=scrub_race``
-     - host write at every cycle offset of a scrub read-modify-write,
-       including the grant cycle
-     - (placeholder)
+     - a host write to the scrubbed line at every offset from -8 to +40
+       cycles of the scrub read, and at each position of a full-rate stream
+       that covers the grant cycle at the wait bound, a host write held in
+       the egress FIFO at the read
+     - O2, L1, F1
+     - pass
    * - ``+test=wait_bound``
-     - write-back against a host that never drops ``m2s_wr_valid``
-     - (placeholder)
+     - write-back latency with the host busy equal to the idle latency plus
+       16, ``m2s_wr_ready`` low exactly once per write-back
+     - O3, L5
+     - pass
    * - ``+test=ring``
-     - register map, busy and error replies, forwarding
-     - (placeholder)
+     - reset value and access type of every register, busy and error
+       replies, forwarding under load, replies held for an empty slot, core
+       reset during a pending access
+     - L4
+     - pass
    * - ``+test=log``
-     - log rule, limits, drops, counter indexing by subchannel, rank and
-       device, same-cycle outcomes
-     - (placeholder)
-   * - ``+test=resets``
-     - each reset alone and together at minimum length, in mid-traffic, from
-       random states, access in the first cycle after release
-     - (placeholder)
+     - log fill with a failed device and a later uncorrectable line, counters
+       by subchannel, rank and device, push and pop in one cycle, counter
+       clear during a stream of corrected lines, saturation
+     - O5, F6
+     - pass
+   * - ``+test=resets +verilator+rand+reset+2``
+     - each reset alone in mid-traffic with an access in the first allowed
+       cycle after it, core reset with the buffer full, reads outstanding and
+       stale returns presented during the reset, all three resets together,
+       random initial state
+     - L2, L3, F2, F3
+     - pass
+   * - ``+test=phases``
+     - core reset at each of 48 offsets of a ring access, ring reset at each
+       of 12 ring_clk offsets of a register write, ref reset at each of 40
+       offsets of a Gray step
+     - L4
+     - pass
    * - ``+test=pace_slow``
-     - core_clk at 100 MHz against ref_clk, scrub interval and ref reset
-     - (placeholder)
+     - core_clk at 1, 4 and 10 ns with the same scrub-read count per ref_clk
+       tick
+     -
+     - pass
+   * - ``+test=scrub``
+     - walk and wrap, write-back only for corrected lines (fresh check
+       symbols) and uncorrectable lines (poisoned), at most two reads
+       outstanding, re-enable restarts the walk
+     -
+     - pass
+   * - ``+test=random +seed=5``
+     - six rounds of random traffic, faults, stalls, ring traffic and
+       scrubbing, each ending in a reset
+     -
+     - pass
+
+The Review column names the rows of the Northing-ECC design review that the
+run covers. The same sign-off run gave these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - Figure
+     - Value
+     - Run
+   * - ``bench_gbytes_per_s``
+     - 64
+     - ``+test=workload``
+   * - ``bench_empty_read_latency_cycles``
+     - 5
+     - every run that reports it
+   * - load window
+     - 1,233.25 to 3,233.25 ns
+     - ``+test=workload``
+   * - idle window
+     - 5,670.25 to 7,170.25 ns
+     - ``+test=workload``
+
+The testbench does not check ``scan_out``, which is a chain output only in
+the final netlist, nor the data outputs while their valid is low. Two
+same-cycle outcomes of the Interface specification cannot be reached from the
+ports and are not checked either. These are the count that a log push uses
+when a pop happens in the same cycle, and a line total or the dropped count
+incremented and cleared in one cycle.
 
 Project scripts
 ---------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 24 46 30
 
    * - Script
      - Measures
      - Result
-   * - scan shift simulation
-     - every chain shifts a pattern through in ``shift`` mode
-     - (placeholder)
-   * - four-state reset check
-     - no control output unknown after reset (Icarus)
-     - (placeholder)
+   * - ``scripts/scan_shift_sim.py``
+     - pushes a pattern through every one of the 18 chains of the placed
+       netlist in ``shift`` mode, simulated in Icarus
+     - all 18 chains pass on an earlier placed database of the same flow in 108 s. A cut SI
+       net in chain 5 is reported.
+   * - ``scripts/reset_x_check.py``
+     - every control output known after reset, with each reset held for its
+       minimum (core 32 cycles), on the RTL and the synthesized netlist
+     - passes on both. A reset removed from a copy of the RTL is reported.
+   * - ``scripts/check_placement.py``
+     - utilization, aspect ratio, macro placement and orientation,
+       keep-outs, pin sides and layers, routing layers and scan chains of
+       the placed database
+     - no misses on the ``place-3`` database. 13 of 13 perturbations are
+       rejected.
    * - trunk report
      - insertion delay and skew per region at every corner
-     - (placeholder)
+     - not written yet
    * - idle and full power
      - idle standard-cell power at most 15% of full load
-     - (placeholder)
+     - not written yet
    * - SLVT share
      - at most 32% of cells
-     - (placeholder)
-   * - utilization
-     - 54% at the floorplan, keep-outs, pin sides, macro orientation
-     - (placeholder)
+     - not written yet. A count of the ``place-3`` database gave 7.6% (3,972 of
+       52,530 cells).
