@@ -8,7 +8,7 @@ THREADS ?= 8
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: help model model-python model-murphi design bench mutants ci early check-placement reset-check
+.PHONY: help model model-python model-murphi design bench mutants ci early check-placement vt-share reset-check
 
 help:
 	@echo "targets: model bench mutants synth floorplan place early check-placement reset-check ci"
@@ -41,8 +41,11 @@ early: place
 check-placement: place
 	$(PYTHON) scripts/check_placement.py $(FLOW_RESULTS)/3_place.odb --floorplan $(FLOW_RESULTS)/2_floorplan.odb
 
+vt-share: place
+	$(PYTHON) scripts/check_vt_share.py $(FLOW_RESULTS)/3_place.odb
+
 reset-check: synth
 	$(PYTHON) scripts/reset_x_check.py --require-netlist
 
 # the continuous-integration run
-ci: model-python mutants early check-placement reset-check
+ci: model-python mutants early check-placement vt-share reset-check

@@ -1004,5 +1004,5 @@ Project scripts
      - not written yet
    * - SLVT share
      - at most 32% of cells
-     - not written yet. A count of the ``place-3`` database gave 7.6% (3,972 of
-       52,530 cells).
+     - ``scripts/check_vt_share.py``: 7.6% on the ``place-3`` database
+       (3,972 of 52,530 cells); with a limit of 5% it reports the miss.

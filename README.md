@@ -32,7 +32,7 @@ Figures on the SRAMs rest on their typical-only Liberty and are estimates.
 | core aspect (height / width) | about 1.4 | 1.40 (118.53 x 166.05 um core) | place-3 |
 | setup at SS after placement and global route, ideal clocks | within 50 ps of 1.0 ns | met, worst slack +40.1 ps, TNS 0 (estimate: SRAMs typical-only) | place-3 |
 | global-route overflow | none | 0 on M2 to M7 | place-3 |
-| SLVT share | at most 32% of cells | 7.6% after placement, counted from the database | place-3 |
+| SLVT share | at most 32% of cells | 7.6% after placement (`scripts/check_vt_share.py`) | place-3 |
 | setup and hold at SS and FF with OCV, both modes | met | not run yet | |
 | core_clk insertion delay and skew | 350 ps, 80 ps | not run yet | |
 | idle standard-cell power | at most 15% of full load | not run yet | |
@@ -50,11 +50,11 @@ Python 3 with pytest, and rumur for `make model`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference-model tests, `signoff run --only lock,design,bench,mutants`, synthesis through placement with global route, `signoff run --early` on the placed database, the placement check and the four-state reset check |
+| `make ci` | the test command: reference-model tests, `signoff run --only lock,design,bench,mutants`, synthesis through placement with global route, `signoff run --early` on the placed database, the placement check, the SLVT share and the four-state reset check |
 | `make model` | reference-model tests and both Murphi models (outside CI) |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place` | the flow by stage into `build/flow`; a stage reruns only when the content of its inputs changes |
-| `make early`, `make check-placement`, `make reset-check` | the checks that CI runs on the placed database and the netlist |
+| `make early`, `make check-placement`, `make vt-share`, `make reset-check` | the checks that CI runs on the placed database and the netlist |
 
 `build/` is a link to a folder outside the checkout when kept between
 sessions, and is created empty otherwise.
@@ -78,7 +78,11 @@ sessions, and is created empty otherwise.
 
 - Clock trunk with its five regional gates, detailed routing, GDS and the full
   sign-off run in both modes have not been run.
-- The trunk report, idle and full-load power, SLVT-share and scan-shift scripts
-  of the sign-off stage are not all in place: the scan shift simulation and
-  the four-state reset check exist and pass; the others are still to come.
+- Of the project's own sign-off scripts, the scan shift simulation, the
+  four-state reset check, the placement check and the SLVT share exist and
+  pass; the trunk report and the idle against full-load power script are still
+  to come.
+- A first clock tree with the stock builder stopped in hold repair
+  (`runs/2026-12-24-cts-stock.rst`): the scan chains must be ordered within
+  each gated tree before the planned trunk is built.
 - Coverage joins CI at RTL freeze, which has not been declared.
