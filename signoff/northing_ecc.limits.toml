@@ -90,3 +90,9 @@ min = 64.0
 [[goal]]
 figure = "bench_max_empty_read_latency_cycles"
 max = 6
+
+# outline of the frozen design at the starting utilization of 54%, within 1%
+[[goal]]
+figure = "die_area_um2"
+min = 20720
+max = 21140
