@@ -30,6 +30,7 @@ export SYNTH_HIERARCHICAL = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE :=
 export ABC_AREA = 0
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_keep_flops.tcl
 
 # the egress FIFO and the error counters are flops by design
 export SYNTH_MEMORY_MAX_BITS = 16384
@@ -57,6 +58,12 @@ export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export NORTHING_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+
+# repair margins: routing cost 16 ps of setup after global-route repair, and wire slews grew past the
+# limit on long scan nets once extracted (Sizes and margins)
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # routing
 export MIN_ROUTING_LAYER = M2

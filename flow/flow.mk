@@ -26,7 +26,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # a stage reruns when the content of its inputs changes, not their dates: when the
 # stamp matches, its results are touched so that the flow's own date rules keep them
 STAGE = $(PYTHON) scripts/stage.py
-SYNTH_INPUTS = design.json rtl flow/config.mk flow/constraints flow/scripts/core_area.tcl FLOW_VARIANT=$(FLOW_VARIANT) "DONT_USE=$(FLOW_DONT_USE)"
+SYNTH_INPUTS = design.json rtl flow/config.mk flow/constraints flow/scripts/core_area.tcl flow/scripts/synth_keep_flops.tcl FLOW_VARIANT=$(FLOW_VARIANT) "DONT_USE=$(FLOW_DONT_USE)"
 SCRIPTS = flow/scripts
 FLOORPLAN_INPUTS = build/stamps/synth-$(FLOW_VARIANT) flow/config.mk \
 	$(addprefix $(SCRIPTS)/,floorplan.tcl pdn.tcl post_floorplan.tcl scan_swap.tcl)
@@ -111,19 +111,3 @@ final: eco
 	  $(FLOW_MAKE) NUM_CORES=$(ROUTE_CORES) finish && \
 	  $(STAGE) stamp final-$(FLOW_VARIANT) $(FINAL_INPUTS); \
 	fi
-
-# hand-off views: GDS, abstract LEF, a timing model for each corner, netlist, parasitics and constraints.
-# Each timing model is written in a session of its own, so that the fast one keeps its own delays.
-HANDOFF = build/handoff/$(FLOW_VARIANT)
-.PHONY: handoff
-handoff: final
-	$(FLOW_MAKE) NUM_CORES=$(ROUTE_CORES) CORNERS=slow do-generate_abstract
-	mv $(FLOW_RESULTS)/northing_ecc_slow.lib $(FLOW_RESULTS)/northing_ecc_slow.keep
-	$(FLOW_MAKE) NUM_CORES=$(ROUTE_CORES) CORNERS=fast do-generate_abstract
-	mkdir -p $(HANDOFF)
-	cp $(FLOW_RESULTS)/northing_ecc_slow.keep $(HANDOFF)/northing_ecc_slow.lib
-	cp $(FLOW_RESULTS)/northing_ecc_fast.lib $(FLOW_RESULTS)/northing_ecc.lef $(HANDOFF)/
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/northing_ecc.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/northing_ecc.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/northing_ecc.spef
-	cp flow/constraints/northing_ecc.sdc $(HANDOFF)/northing_ecc.sdc
