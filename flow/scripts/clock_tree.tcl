@@ -48,9 +48,20 @@ foreach branch [tree_loads $trunk_net] {
     if {$kinds eq "gate"} {
       lappend gate_nets $net
     } elseif {$kinds eq "buffer"} {
-      # one buffer beside each memory, built before placement; each memory is a group of its own
-      foreach buffer [tree_loads $net] {
-        lappend memory_nets [tree_output_net $buffer]
+      # buffers down to the one beside each memory, built before placement; each memory is a group
+      # of its own
+      set buffers [tree_loads $net]
+      while {[llength $buffers] > 0} {
+        set next {}
+        foreach buffer $buffers {
+          set below [tree_output_net $buffer]
+          if {[tree_is_buffer [lindex [tree_loads $below] 0]]} {
+            lappend next {*}[tree_loads $below]
+          } else {
+            lappend memory_nets $below
+          }
+        }
+        set buffers $next
       }
     } else {
       lappend ::trunk_register_nets $net

@@ -125,8 +125,7 @@ set gate_pitch 3.0
 set first_x [expr {$root_x - $gate_pitch * ([llength $regions] - 1) / 2.0}]
 set gate_x [dict create]
 
-# Synthesis merges the equal copies of the reset request, so the one that is left serves every gate
-# from beside the write gate.
+# each gate with its request flops, the copy of the reset request among them
 set index 0
 foreach region $regions {
   set gates [trunk_find "u_clock.u_${region}_gate.u_cell"]
@@ -205,14 +204,45 @@ foreach branch $branches {
   if {[llength $gates] > 0} {
     trunk_buffer $net $gates $split_cell ${base}_gates $gate_x_here [trunk_row $gate_row]
   }
-  if {[dict size $memories] > 0} {
-    set memory_net [trunk_output_net [trunk_buffer $net [concat {*}[dict values $memories]] $split_cell \
-      ${base}_memories [expr {$register_x - 2.0}] [trunk_row [expr {$register_row + 2}]]]]
-    dict for {memory pins} $memories {
-      lassign [trunk_memory_spot $memory [lindex $pins 0]] x y
-      set name [regsub -all {[^A-Za-z0-9_]} [get_full_name $memory] _]_clock
-      trunk_buffer $memory_net $pins $memory_cell $name $x $y
+  # The memories' clock pins face two channels. Each channel gets a buffer of its own from beside the
+  # gate, so that the long wire to it has one sink, and a channel buffer halfway up the column drives
+  # the memories' buffers along a short spine.
+  set spots {}
+  dict for {memory pins} $memories {
+    lassign [trunk_memory_spot $memory [lindex $pins 0]] x y
+    lappend spots [list $x $y $memory $pins]
+  }
+  set channels {}
+  set channel {}
+  foreach spot [lsort -real -index 0 $spots] {
+    if {[llength $channel] > 0 && [lindex $spot 0] - [lindex $channel end 0] > 8.0} {
+      lappend channels $channel
+      set channel {}
     }
+    lappend channel $spot
+  }
+  if {[llength $channel] > 0} {
+    lappend channels $channel
+  }
+  set channel_index 0
+  foreach channel $channels {
+    set xs [lmap spot $channel {lindex $spot 0}]
+    set ys [lmap spot $channel {lindex $spot 1}]
+    set channel_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set channel_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+    set channel_pins [concat {*}[lmap spot $channel {lindex $spot 3}]]
+    set feed [trunk_buffer $net $channel_pins $split_cell ${base}_memories_$channel_index \
+      [expr {$register_x - 2.0}] [trunk_row [expr {$register_row + 2}]]]
+    set spine [trunk_output_net [trunk_buffer [trunk_output_net $feed] $channel_pins $split_cell \
+      ${base}_channel_$channel_index $channel_x $channel_y]]
+    foreach spot $channel {
+      lassign $spot x y memory pins
+      set name [regsub -all {[^A-Za-z0-9_]} [get_full_name $memory] _]_clock
+      trunk_buffer $spine $pins $memory_cell $name $x $y
+    }
+    puts [format "clock_trunk: channel %d at (%.2f, %.2f) um with %d memories" $channel_index $channel_x \
+      $channel_y [llength $channel]]
+    incr channel_index
   }
   puts "clock_trunk: [get_full_name $net] split into [llength $registers] registers,\
     [llength $gates] leaf gates and [dict size $memories] memories"

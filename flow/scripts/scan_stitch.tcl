@@ -108,6 +108,21 @@ proc scan_connect_port {block port_name net} {
   $bterm connect $net
 }
 
+# A scan port meets its chain through a buffer beside the pin, as every other port does. The chains
+# are stitched after the flow has buffered the ports, so these buffers are added here.
+set scan_port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+proc scan_buffer {block bterm input_net output_net} {
+  set name "[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]_buffer"
+  set inst [odb::dbInst_create $block $::scan_port_buffer $name]
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  $inst setLocation $x [$core yMin]
+  $inst setPlacementStatus PLACED
+}
+
 set block [ord::get_db_block]
 
 # scan flops by clock root
@@ -149,11 +164,13 @@ foreach {root count} $scan_chain_plan {
     if {$scan_in_bterm == "NULL"} {
       error "scan: no port scan_in\[$chain\]"
     }
-    set previous [$scan_in_bterm getNet]
-    if {$previous == "NULL"} {
-      set previous [odb::dbNet_create $block "scan_in_$chain"]
-      $scan_in_bterm connect $previous
+    set port_net [$scan_in_bterm getNet]
+    if {$port_net == "NULL"} {
+      set port_net [odb::dbNet_create $block "scan_in_$chain"]
+      $scan_in_bterm connect $port_net
     }
+    set previous [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+    scan_buffer $block $scan_in_bterm $port_net $previous
     foreach entry $ordered {
       set inst [lindex $entry 0]
       set si [$inst findITerm SI]
@@ -165,7 +182,9 @@ foreach {root count} $scan_chain_plan {
         [$inst findITerm QN] connect $previous
       }
     }
-    scan_connect_port $block "scan_out\[$chain\]" $previous
+    set scan_out_net [odb::dbNet_create $block "scan_out_${chain}_buffered"]
+    scan_connect_port $block "scan_out\[$chain\]" $scan_out_net
+    scan_buffer $block [$block findBTerm "scan_out\[$chain\]"] $previous $scan_out_net
     puts "scan: chain $chain on $root, [llength $ordered] flops"
     incr chain
   }
