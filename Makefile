@@ -12,7 +12,7 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 	signoff signoff-run signoff-scripts
 
 help:
-	@echo "targets: model bench mutants synth floorplan place cts route final early check-placement reset-check ci signoff"
+	@echo "targets: model bench mutants synth floorplan place cts route final early check-placement reset-check ci signoff handoff handoff-check"
 
 # design.json follows the RTL file list
 design: design.json
@@ -38,6 +38,7 @@ function: design.json
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 include flow/flow.mk
+include flow/handoff.mk
 
 # placed database against the constraints, taps and the floorplan and scan targets
 early: place

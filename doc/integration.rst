@@ -1,0 +1,476 @@
+=====================================
+Northing-ECC integration manual
+=====================================
+
+``northing_ecc`` is a hardened ASAP7 block of about 49,000 cells and ten
+SRAM macros, with its supply mesh on M8 and M9 and its signals on M1 to M7.
+The chip places it as a macro and connects it to the
+CXL transaction layer on the west, the DRAM controller on the east and the
+register ring on the north. What the ports do is given in the Interface
+specification. This manual gives what the chip needs beyond that: the views,
+the outline and pins, the timing models and their limits, the supply
+connection and the test ports.
+
+Every figure here is read from the routed database of flow variant ``t2``
+(``6_final.odb``), from the sign-off run ``full_t2`` of that database, or from
+the hand-over views and their read-back built from both with ``make handoff``
+and ``make handoff-check`` (``FLOW_VARIANT=t2``).
+
+Views
+=====
+
+``make handoff`` writes the views into ``build/handoff/VARIANT`` from the
+final database and the parasitics that sign-off extracted from it. It fails
+when those parasitics were extracted from another database. The views are
+built, never committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``northing_ecc.gds``
+     - the layout as signed off, standard cells and fill included (the
+       ``fakeregfile`` macros are empty cells, as in the platform)
+   * - ``northing_ecc.lef``
+     - abstract: outline, every signal pin with its layer and shape, ``VDD``
+       and ``VSS`` pins on M8 and M9, obstructions over the whole outline on
+       M1 to M7
+   * - ``northing_ecc_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model of the ports in ``func`` at SS, TT and FF
+   * - ``northing_ecc.v``
+     - final netlist, without physical-only cells
+   * - ``northing_ecc_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics of the final layout. ASAP7 has one set of extraction rules,
+       so the three files are the same extraction.
+   * - ``northing_ecc_func.sdc``, ``northing_ecc_shift.sdc``
+     - the block's constraints of each mode as signed off, with every
+       reference register resolved. Times are in ps and capacitances in fF.
+
+Outline and pins
+================
+
+The die is 122.850 x 170.370 um with its origin at the lower left corner,
+and the core is inset by 2.16 um on every side. Every signal pin is a
+rectangle on the die edge, 0.24 um deep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 64
+
+   * - Edge
+     - Layers
+     - Pins
+     - Order and span (um along the edge, from the lower or left corner)
+   * - west
+     - M4 541, M6 539
+     - 1,080
+     - ``s2m_rsp_`` 91.692 to 128.748, ``m2s_wr_`` 128.844 to 167.196
+   * - east
+     - M4 703, M6 702
+     - 1,405
+     - ``dram_rd_`` 3.228 to 82.044, ``dram_scrub_`` 84.156 to 88.144,
+       ``dram_wr_`` 90.252 to 167.184
+   * - north
+     - M5 69, M7 69
+     - 138
+     - ``ring_clk`` and ``ring_rst_n`` at 49.5, ``ring_in_`` and
+       ``ring_node_id`` 49.884 to 61.164, ``ring_out_`` 62.032 to 73.360,
+       ``ref_clk`` 105.180, ``ref_rst_n`` 106.192
+   * - south
+     - M5 20, M7 20
+     - 40
+     - ``scan_in`` 55.452 to 59.344, ``core_clk`` 61.456 (M7),
+       ``core_rst_n`` 62.652, ``scan_en`` 63.184, ``test_mode`` 63.660,
+       ``scan_out`` 65.724 to 75.152
+
+Pins on M4 and M6 are 0.240 x 0.024 and 0.240 x 0.032 um, and pins on M5 and
+M7 are 0.024 x 0.240 and 0.032 x 0.240 um. The exact position of each pin is
+in the LEF.
+
+Clocks and resets
+=================
+
+The block has three clocks, ``core_clk``, ``ring_clk`` and ``ref_clk``, each
+asynchronous to the others, and a reset for each. Their periods in each mode
+are given in the Northing-ECC specification, section Clocks, resets and modes.
+The lowest ``core_clk`` frequency, the minimum length of each reset and the
+rules for their order and overlap are given in the Interface specification,
+section Resets.
+
+Each clock pin drives the block's own clock tree, so the chip delivers the
+clock to the pin only. The latency from the pin to the registers is part of
+the timing models.
+
+Each reset is synchronized inside the block, so the chip may assert and
+release it asynchronously. The models bound the paths from the reset pins to
+their synchronizers with setup arcs, which are nominal delays without the
+block's derates. The chip's reset tree needs only to reach all three pins
+within the minimum lengths.
+
+Port budgets and timing models
+==============================
+
+The port budgets are given in the Interface specification, section Ports.
+They count from the mean clock arrival at the block's port registers, not from
+the clock pin. At the chip, the time from the clock pin to that mean is the
+reference arrival below. An input is therefore valid in time when it arrives
+at the pin by the period less the budget less the setup uncertainty, counted
+from the clock's arrival at the pin plus the reference arrival.
+
+.. list-table:: Reference arrivals, early and late, after the clock pin (``make handoff-check``, ``t2``)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Clock
+     - SS
+     - FF
+   * - ``core_clk``
+     - 232.1, 271.1 ps
+     - 156.8, 182.2 ps
+   * - ``ring_clk``
+     - 48.4, 59.3 ps
+     - 34.4, 41.6 ps
+   * - ``ref_clk``
+     - 43.2, 50.2 ps
+     - 32.7, 38.0 ps
+
+Each is the arrival at the register nearest the mean at that corner, without
+a driver on the clock pin.
+
+The models are written by OpenSTA's ``write_timing_model``, one session a
+corner with only that corner's Liberty and parasitics, in ``func`` without
+the port drivers and port delays of the block's constraints. Each holds
+setup and hold arcs from every clocked input to its clock, clock-to-output
+arcs to every output, and the clock tree latency of each clock pin.
+``scan_en`` and ``test_mode`` have no arcs, because they are held at 0 in
+``func``.
+
+The setup and hold arcs of the inputs already contain the block's derates
+(5% on cells and nets, 10% on the SRAMs), because a chip's derates do not
+reach check arcs. The clock-to-output arcs are nominal delays, to which the
+chip applies its own derates, as for any cell. Apply no derate to check arcs
+of the block.
+
+``make handoff-check`` reads the LEF and each model into OpenROAD in a wrapper
+that instantiates the block, times its ports at the budgets from the
+reference arrivals above, with the block's uncertainties, derates and loads,
+and compares the slacks with the block's own netlist and parasitics at the
+same corner. It fails when the LEF or a model cannot be read, when the LEF and
+the model disagree on a pin, or when an arc is missing. Both sides are timed
+without port drivers. At TT the model is read and its arcs are checked, with
+no comparison.
+
+.. list-table:: Worst port slack in ps, model against block (``make handoff-check``, ``t2``)
+   :header-rows: 1
+   :widths: 20 10 14 14 14 14 14
+
+   * - Group
+     - Check
+     - SS block
+     - SS model
+     - FF block
+     - FF model
+     - largest difference
+   * - ``host_in``
+     - setup
+     - 48.1
+     - 48.1
+     - 263.0
+     - 263.0
+     - 0.0
+   * - ``host_in``
+     - hold
+     - 22.1
+     - 22.1
+     - 1.1
+     - 1.1
+     - 0.0
+   * - ``host_out``
+     - setup
+     - 213.3
+     - 174.8
+     - 397.8
+     - 373.0
+     - 38.5
+   * - ``host_out``
+     - hold
+     - 114.6
+     - 95.8
+     - 54.0
+     - 39.2
+     - 18.8
+   * - ``dram_in``
+     - setup
+     - 57.7
+     - 57.7
+     - 259.8
+     - 259.8
+     - 0.0
+   * - ``dram_in``
+     - hold
+     - 9.5
+     - 9.5
+     - 2.7
+     - 2.7
+     - 0.0
+   * - ``dram_out``
+     - setup
+     - 167.0
+     - 130.0
+     - 330.2
+     - 306.7
+     - 37.0
+   * - ``dram_out``
+     - hold
+     - 105.4
+     - 86.9
+     - 46.0
+     - 30.7
+     - 18.5
+   * - ``ring_in``
+     - setup
+     - 5369.1
+     - 5369.1
+     - 5650.9
+     - 5650.9
+     - 0.0
+   * - ``ring_in``
+     - hold
+     - 18.0
+     - 18.0
+     - 5.4
+     - 5.4
+     - 0.0
+   * - ``ring_out``
+     - setup
+     - 5780.5
+     - 5770.8
+     - 5882.1
+     - 5875.5
+     - 9.7
+   * - ``ring_out``
+     - hold
+     - 119.6
+     - 119.2
+     - 55.8
+     - 53.9
+     - 1.9
+   * - ``core_scan_in``
+     - setup
+     - 437.8
+     - 437.8
+     - 535.3
+     - 535.3
+     - 0.0
+   * - ``core_scan_in``
+     - hold
+     - -6.6
+     - -6.6
+     - 7.2
+     - 7.2
+     - 0.0
+   * - ``core_scan_out``
+     - setup
+     - 373.6
+     - 339.7
+     - 503.7
+     - 484.1
+     - 33.9
+   * - ``core_scan_out``
+     - hold
+     - 136.6
+     - 112.5
+     - 59.5
+     - 42.1
+     - 24.1
+   * - ``ring_scan_in``
+     - setup
+     - 5882.9
+     - 5882.9
+     - 5907.7
+     - 5907.7
+     - 0.0
+   * - ``ring_scan_in``
+     - hold
+     - 9.6
+     - 9.6
+     - 15.3
+     - 15.3
+     - 0.0
+   * - ``ring_scan_out``
+     - setup
+     - 5742.9
+     - 5734.8
+     - 5850.8
+     - 5846.9
+     - 8.1
+   * - ``ring_scan_out``
+     - hold
+     - 186.3
+     - 185.1
+     - 94.6
+     - 90.7
+     - 3.9
+   * - ``ref_scan_in``
+     - setup
+     - 35910.0
+     - 35910.0
+     - 35929.5
+     - 35929.5
+     - 0.0
+   * - ``ref_scan_in``
+     - hold
+     - -1.8
+     - -1.8
+     - 0.1
+     - 0.1
+     - 0.0
+   * - ``ref_scan_out``
+     - setup
+     - 35764.8
+     - 35762.7
+     - 35855.4
+     - 35855.4
+     - 2.1
+   * - ``ref_scan_out``
+     - hold
+     - 165.0
+     - 162.7
+     - 91.3
+     - 85.9
+     - 5.4
+   * - ``resets_in``
+     - setup
+     - 547.6
+     - 604.4
+     - 720.6
+     - 759.8
+     - 56.8
+
+At the inputs the model gives the block's own slack. At the outputs it is
+pessimistic by up to 38 ps for setup and 24 ps for hold, because
+flat timing credits the clock path that the launching register shares with
+the reference register, and a model has no such path. A miss at an output
+within that amount is to be judged by flat timing with the block's netlist
+and parasitics. The resets are bounded to one ``core_clk`` cycle in the
+block's constraints, which the model cannot express, so their row is given
+for reference only.
+
+Note that the block's own hold slack of ``scan_in[0]`` to ``scan_in[15]``
+and of ``scan_in[17]`` is negative at SS without port drivers
+(``core_scan_in`` and ``ref_scan_in`` above). Sign-off
+times those inputs in ``func`` with the drivers of the specification, at 0 ps
+of minimum external delay. The chip must give them the hold that the models
+require.
+
+DRAM controller
+===============
+
+The DRAM controller must meet every item of the Interface specification,
+section Integration requirements. The items that concern the chip's wiring
+and reset rather than the controller's own logic are these.
+
+* The controller's credit counter is reset by the same ``core_rst_n`` that
+  the block receives, so both start from the state given in the Interface
+  specification, section Read returns, responses and credits.
+* The controller's read path is reset or flushed by that ``core_rst_n`` as
+  well, so that no read issued before a core reset returns after it.
+* Write ordering is taken from the ``dram_wr_`` handshake, because the block
+  has no write completion output. The transaction layer and the controller
+  share that transfer, and the order between ``dram_scrub_`` and ``dram_wr_``
+  transfers of one line is the controller's, as given in the Interface
+  specification, section Outcomes where requests meet.
+
+Test
+====
+
+In functional operation the chip ties ``scan_en`` and ``test_mode`` to 0. In
+``shift`` every clock runs at 100 MHz and both are held at 1. The chains were
+stitched after placement, so their flops follow placement and their lengths
+are read from the database.
+
+.. list-table:: Scan chains of ``t2``, traced through the database
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - Chains
+     - Clock
+     - Flops
+     - Inversion from ``scan_in`` to ``scan_out``
+   * - 0, 4, 8, 12
+     - ``core_clk``
+     - 815 each
+     - inverted
+   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
+     - ``core_clk``
+     - 816 each
+     - none
+   * - 16
+     - ``ring_clk``
+     - 117
+     - inverted
+   * - 17
+     - ``ref_clk``
+     - 10
+     - none
+
+Every scan flop is an ``SDFHx1``, whose only output is ``QN``, so each flop
+inverts the chain and a chain of odd length inverts the pattern. No chain has
+a lockup latch, because every chain stays on one clock. A full load of the
+core chains takes 816 shift cycles.
+
+Supply
+======
+
+The block has one supply, ``VDD`` and ``VSS``, at the ASAP7 nominal voltage.
+Every strap on M8 and M9 is a pin in the LEF. The grid of
+``flow/scripts/pdn.tcl`` since the power-grid redesign has these straps (die
+coordinates, strap centres).
+
+.. list-table:: Supply mesh
+   :header-rows: 1
+   :widths: 10 14 16 60
+
+   * - Layer
+     - Width
+     - Pitch of a net
+     - Positions
+   * - M9
+     - 2.0 um
+     - 7.2 um
+     - vertical, full height. ``VSS`` at x = 6.16 + 7.2k um, ``VDD`` at
+       x = 9.76 + 7.2k um
+   * - M8
+     - 1.5 um
+     - 5.0 um
+     - horizontal, ``VSS`` at y = 7.5 + 5k um, ``VDD`` at y = 10 + 5k um
+
+The chip feeds the block through its M9 straps. The IR-drop analysis takes
+the chip grid's bumps as ideal sources 40 um apart along every third M9 strap
+of each net (``VSS`` at x = 6.16 + 21.6k um, ``VDD`` at x = 16.96 + 21.6k um,
+y = 25, 65, 105 and 145 um), 20 points on ``VDD`` and 24 on ``VSS``
+(``[power]`` in ``signoff/northing_ecc.toml``). A ``VDD`` M8 strap lies under
+every row of feed points. With that feed the sign-off analysis of the ``t2``
+database with this grid rebuilt gave 1.44% on ``VDD`` and 1.29% on ``VSS``
+against 2% (run record "Power grid"). A routed layout with this grid has not
+yet been judged. A chip feed sparser than 40 um would add to the drop. The
+specification counts 3 mW for each of the ten SRAMs. Sign-off's power
+analysis of ``full_t2`` gave 71.5 mW for the whole block at TT in the
+full-load window of the testbench, of which 50.8 mW in the SRAMs, and the
+drop analysis uses that figure. It is an estimate, because the SRAMs' power
+comes from their typical-only model.
+
+Typical-only SRAM model
+=======================
+
+The platform's ``fakeregfile`` macros have a typical Liberty view only, which
+every corner reads, with a derate of 10% on their delays in place of a corner.
+What rests on that view is therefore an estimate at SS and FF:
+
+* the SS and FF arcs of ``s2m_rsp_ready``, which drives the read enable and
+  address of the nine buffer SRAMs through logic,
+* the block's internal paths through the SRAMs, on which the models' slacks
+  and sign-off's rest,
+* the SRAMs' share of the block's power and of its IR drop.
