@@ -130,7 +130,11 @@ specification or the Northing-ECC interface specification.
      - 45 ps root, 40 ps gate and 250 ps regional, with SLVT clock cells and
        clock wires on M5 to M7.
      - ``scripts/trunk_report.py`` on the clock-tree and routed databases
-       (run records "Clock trunk" and "Routing and first full sign-off")
+       (run records "Clock trunk" and "Routing and first full sign-off run").
+       Open: on the routed ``eco-1`` one buffer SRAM reached 365.6 ps and
+       core_clk skew 108.5 ps, against 350 ps and 80 ps; the channel
+       buffers of the specification's Clock trunk and gating are the fix,
+       not yet confirmed on a routed database.
    * - B4
      - ``RANKS`` moves the cell count by too little to reach 48,000 if the
        estimate is off. With two subchannels a rank is about 960 cells, 8%
@@ -177,7 +181,9 @@ specification or the Northing-ECC interface specification.
        asynchronous reset, which drive every synchronous reset and clock
        enable request, so both edges are timed.
      - ``+test=resets``, ``+test=phases``. Setup and hold of the reset
-       paths with a clock tree not run yet.
+       paths after the clock tree: the full sign-off run on ``eco-1`` met
+       setup and hold on every reset path (its misses lie in the log and on
+       SRAM data inputs, run record "First full sign-off run").
    * - F4
      - A host read overtakes an accepted write to the same line that has not
        yet left the engine.
@@ -196,7 +202,9 @@ specification or the Northing-ECC interface specification.
        arrival at the port registers, and the input hold buffers are counted
        in the area.
      - placed timing of ``place-3`` with ideal clocks meets setup on every
-       port path. Port budgets with a clock tree not run yet.
+       port path, and the full sign-off run on ``eco-1`` met every port
+       budget with the routed tree at SS and FF (run record "First full
+       sign-off run").
    * - F6
      - The error counters merge the devices of the channel's two
        subchannels, so a failing device cannot be told from its neighbour.

@@ -582,12 +582,25 @@ works around it. It has these parts, all SLVT.
    * - always-on buffer
      - ``BUFx24``
      - second row above the pin
-   * - register, leaf-gate and memory buffers
+   * - register and leaf-gate buffers
      - ``BUFx10``
      - above each gate and either side of the root, one for each kind of load
+   * - channel feed buffers
+     - ``BUFx10``
+     - above the gate, one for each SRAM pin channel, driving one long wire
+   * - channel buffers
+     - ``BUFx10``
+     - halfway up each pin channel, driving the memory buffers along it
    * - memory buffers
      - ``BUFx6f``
      - in the channel beside each SRAM's clock pins, driving its two clock pins
+
+The clock pins of the nine buffer SRAMs face two channels. A single net from
+beside the gate to all nine memory buffers spread over 60 by 90 um, reached
+the far column with a 253 ps slew, and arrived 45 ps later after routing than
+its placement estimate, so one SRAM missed 350 ps. Each channel therefore gets
+its own feed buffer beside the gate, whose long wire has a single sink, and a
+channel buffer that drives the short spine of memory buffers.
 
 Below these buffers the tree builder makes one tree for each register group
 (``clock_tree_synthesis -clk_nets``): the registers of each regional gate and of
@@ -650,7 +663,7 @@ figures of run ``place-3`` (commit ``74ab31f``, ``RANKS`` 7).
      - 122.850 x 170.370 um
 
 The write path runs west to east across the north band and the read path runs
-east to west below it. No wide bus crosses an SRAM, because the macros block
+east to west below it. These are the placer's regions, not fences. No wide bus crosses an SRAM, because the macros block
 M1 to M4 and M6 alone cannot carry the crossing traffic. The nine buffer SRAMs
 therefore stand in the south-west corner, below the read path's west end, as
 three columns of three with 2 to 4 um gaps between stacked macros. Their pins
@@ -660,6 +673,22 @@ the counters sit in the middle beside the register block, the scrubber in the
 east middle near its port and the arbiter, and the ring node at the north
 edge. Macros sit on the placement grid, flush with a core edge or at least
 14 um from it so that short rows keep their taps.
+
+No unit has a fence or a guide, and the pin channels between the SRAM
+columns are left open. The routed layout of run ``eco-1`` had no global-route
+overflow and no router marker, and the placer's regions follow the data
+flow: the log and counters west of the middle, between the host write pins
+that carry their addresses and the log SRAM, the write path in the north-east
+near its egress pins, the read path in the south-east near the return pins.
+Scrubber logic fills part of the pin channels. Soft blockages over the
+channels were tried (run ``place-5``): the response buffer's output stage,
+which reads the SRAMs' data pins in the channels, then moved out of them, and
+placed setup fell from +45 ps to -306 ps, so the channels stay open. The one
+setup miss of ``eco-1`` (16 ps in the log's rank decode) is gate sizing on a
+high-fanout decode, which repair with a setup margin covers. A fence around
+the log would move the counters away from the host write bus that feeds their
+addresses. A region is reconsidered if a worst path or the congestion map
+after routing shows wire across a unit's spread.
 
 .. list-table::
    :header-rows: 1
@@ -691,10 +720,18 @@ which at two-track spacing gives 708 positions on M4 and 531 on M6, 1,239 in
 all for 1,080 pins. If pin placement cannot meet that, the SRAM block moves
 14 um in from the west edge and ``s2m_rsp_`` extends south along it.
 
-M8 and M9 carry the power grid and signals use M1 to M7. The SRAMs' M4 supply
-rails are strapped on M5 over each macro and stacked to M8 with via arrays,
-and no strap runs on M6 over a macro. Static IR drop must stay within 2% on
-each rail with 3 mW counted per SRAM, fed at discrete points on the M9 straps.
+M8 and M9 carry the power grid and signals use M1 to M7. Standard cells take
+their supply from M1 and M2 rails, strapped on M5 every 5.4 um. The SRAMs'
+M4 supply rails are strapped on M5 (0.216 um every 2.16 um) over each macro,
+and no strap runs on M6 over a macro. The M5 straps are stacked to M8 with
+via arrays of at most four rows, so that no M6 landing is wider than the
+640 nm that rule M6.W.2 allows. M8 (1.5 um straps, 5.0 um apart for each
+net) and M9 (2.0 um straps, 7.2 um apart for each net) carry no signals, so
+they are filled as far as the 1 um spacing of long wide wires allows. Static
+IR drop must stay within 2% on each rail with 3 mW counted per SRAM, fed at
+discrete points on the M9 straps: 40 um apart along every third strap of
+each net, VSS at x = 6.16 + 21.6k um and VDD 10.8 um east, as a bump grid
+would feed it. A VDD M8 strap runs under every row of feed points.
 Each SRAM input needs about 50 ps of hold, so write masks are tied for
 full-line writes and the hold buffers on the other inputs are counted in the
 area.
@@ -764,6 +801,35 @@ Ranks
    (commit ``ee2a983``). Leaf gates on the response buffer's output stage then
    removed about 3,000 cells, and ``RANKS`` 7 came nearest again, with 49,032
    cells (commit ``74ab31f``, run record "Synthesis: cell count and RANKS").
+
+Power grid, 14 mV per rail
+   2% of 0.7 V is 14 mV. The specification counts 3 mW per SRAM (4.3 mA).
+   The sign-off analysis assigns each SRAM 5.25 mW (7.5 mA) from its
+   workload, and the grid is sized for that figure. Resistances are the
+   sign-off extraction's: M5 0.463 ohm a square, M8 and M9 0.401, and
+   11.8, 8.2, 8.2 and 6.3 ohm a cut for V5 to V8. The nine buffer SRAMs draw
+   about 68 mA from the south-west quarter, which has four VDD feed points,
+   so each feed point near the SRAMs carries up to 16 mA. The first grid
+   (0.8 um M8 and 1.6 um M9 straps, each net every 10.8 and 21.6 um) has a
+   sheet resistance of 5.4 ohm a square for each net on both layers, and no
+   VDD M8 strap under the feed points, so 15.9 mA ran 5 um along one M9 strap
+   (1.2 ohm, 19 mV) before reaching M8. It dropped 68 mV (9.73%) at
+   ``g_data[0]``. The present grid has 1.34 ohm a square on M8 and 1.44 on
+   M9, a strap under each feed row, and twice the M5 width over the SRAMs.
+   The budget at the worst SRAM is about 6.4 mV in the M8 and M9 mesh (read
+   at the cells beside it) and 3.7 mV in the SRAM's M5 straps and via stacks,
+   10.1 mV (1.44%) on VDD and 9.0 mV (1.29%) on VSS, measured by the
+   sign-off command's own analysis script on the routed database of run
+   ``eco-1`` with its grid rebuilt (run record "Power grid").
+
+Repair margins, 20 ps of setup and 20% of slew and capacitance
+   After global-route repair found no setup miss, detailed routing and
+   extraction lost 16 ps (run ``eco-1``), so repair after the tree and after
+   global route keeps 20 ps of setup margin. Long scan nets reached 380 ps of
+   slew against 320 ps once extracted, so repair keeps 20% of slew and
+   capacitance margin. Hold keeps 10 ps, because the hold misses of
+   ``eco-1`` came from an SRAM clock that arrived late, which the channel
+   buffers remove.
 
 The design is flat, so no timing script across a hierarchy is needed.
 
@@ -1041,8 +1107,9 @@ Project scripts
      - utilization, aspect ratio, macro placement and orientation,
        keep-outs, pin sides and layers, routing layers and scan chains of
        the placed database
-     - no misses on the ``place-3`` database. 13 of 13 perturbations are
-       rejected.
+     - no misses on the ``place-4`` database. A copy with ``m2s_wr_valid``
+       moved to the east edge fails with two misses (pin side and pin
+       order).
    * - ``scripts/trunk_report.py``
      - core_clk insertion delay from the pin and skew over every flop and
        SRAM clock pin of each region (write, read, buffer, scrubber, log,

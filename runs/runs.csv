@@ -13,3 +13,8 @@ route-trunk-1,2026-12-24,cb28380,detailed route (stopped),,,,0,7586,19682,49032,
 route-trunk-2,2026-12-24,cb28380,detailed route,,,,0,9,19682,49032,2026-12-24-routing.rst,variant t2; 9 Rect Only markers on the core_clk pin net
 eco-1,2026-12-24,cb28380,routed-database ECO and final,-16.13,-71.78,-25.89,0,0,19682,49032,2026-12-24-routing.rst,pin net without its NDR; ORFS final report figures
 eco-2,2026-12-24,d0025ef,routed-database ECO (crashed),,,,,,19682,49032,2026-12-24-signoff.rst,repair on extracted parasitics and scan port buffers; detailed router segfault
+grid-trial,2026-12-24,6e87d5c,power grid rebuilt on the eco-1 routed database,,,,,,19682,49032,2026-12-24-power-grid.rst,sign-off drop script with the eco-1 feed points: VDD 1.44% VSS 1.29% (was 9.73% and 2.90%); no M6 landing over 640 nm
+place-5,2026-12-24,979c1ac,global route after placement,-306.00,-9435.86,-5.95,0,,19682,49032,2026-12-24-closure-1.rst,variant t3 (979c1ac scripts without the keep-flops hook) with soft blockages over the SRAM pin channels (dropped): output stage moved away from the SRAM data pins; wirelength 716819 um against 649568
+cts-5,2026-12-24,979c1ac,clock tree and repair,20.25,,9.04,,,19682,49032,2026-12-24-closure-1.rst,variant t3; channel buffers: memory groups within 5 ps per channel before balancing; trunk report SS placement parasitics: skew 68.1 ps, log region 357.3 ps (spread placement)
+place-6,2026-12-24,b685d77,global route after placement,22.40,0,-1.93,0,,19673,48970,2026-12-24-closure-1.rst,variant t4: every change of this round without the channel blockages; wirelength 646572 um
+cts-6,2026-12-24,b685d77,clock tree and repair,22.14,,8.05,,,19673,48970,2026-12-24-closure-1.rst,variant t4: memory groups 289-297 ps after balancing; trunk report SS placement parasitics core_clk 293.6-371.0 ps skew 77.4 ps; 2825 hold buffers

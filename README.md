@@ -33,9 +33,9 @@ Figures on the SRAMs rest on their typical-only Liberty and are estimates.
 | throughput, each way | at least 64 GB/s | 64.0 GB/s | `signoff run --only lock,design,bench,coverage,mutants`, `+test=workload` |
 | read return to response, buffer empty | at most 6 cycles | 5 cycles | the same run, longest over all twelve bench runs |
 | line and branch coverage | 90% | passes (`make function`) | the same run |
-| synthesized cells | about 48,000 (RANKS 4 to 12) | 49,032 at RANKS 7 | `runs/2026-12-24-synthesis-ranks.rst` |
-| starting utilization | 54% | 54.07% | place-4 (`scripts/check_placement.py`) |
-| core aspect (height / width) | about 1.4 | 1.40 (118.53 x 166.05 um core, die 122.85 x 170.37 um) | place-4 |
+| synthesized cells | about 48,000 (RANKS 4 to 12) | 48,970 at RANKS 7, every flop kept | place-6 (`runs/2026-12-24-closure-1.rst`) |
+| starting utilization | 54% | 54.08% | place-6 (`scripts/check_placement.py`) |
+| core aspect (height / width) | about 1.4 | 1.40 (118.476 x 166.050 um core, die 122.796 x 170.370 um, 20,921 um2) | place-6 |
 | global-route overflow | none | 0 on M2 to M7 | route-trunk-2 |
 | router markers | none | 0 after the routed-database ECO | eco-1 (`runs/2026-12-24-routing.rst`) |
 | setup and hold at SS and FF with OCV, both modes | met | setup -16.1 ps (SS, func, 8 endpoints), hold -21.7 ps (FF, 5 SRAM inputs); estimates through the SRAMs | full sign-off run on eco-1 |
@@ -43,7 +43,7 @@ Figures on the SRAMs rest on their typical-only Liberty and are estimates.
 | idle standard-cell power | at most 15% of full load | 12.17% (4.45 of 36.6 mW, TT, routed) | eco-1, `scripts/power_check.py` |
 | sign-off power at the workload | recorded | 71.5 mW with the SRAMs at 3 mW each (estimate) | full sign-off run on eco-1 |
 | SLVT share | at most 32% of cells | 8.9% (5,269 of 58,992) | eco-1, `scripts/check_vt_share.py` |
-| static IR drop | at most 2% per rail | 9.73% on VDD, 2.90% on VSS, at the SRAMs | full sign-off run on eco-1 |
+| static IR drop | at most 2% per rail | 9.73% on VDD, 2.90% on VSS, at the SRAMs; with the redesigned grid built into that database, 1.44% and 1.29% (estimate, not a routed layout) | full sign-off run on eco-1; grid-trial (`runs/2026-12-24-power-grid.rst`) |
 | full sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; rtl, ir, drc, slack and electrical fail (`signoff/pending`) | `runs/2026-12-24-signoff.rst` |
 
 ## Tools
@@ -64,6 +64,7 @@ Python 3 with pytest, and rumur for `make model`.
 | `make bench`, `make function` | `signoff run --only lock,design,bench`, and with coverage and mutants |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow by stage into `build/flow`; a stage reruns only when the content of its inputs changes |
 | `make early`, `make check-placement`, `make vt-share`, `make reset-check` | the checks that CI runs on the placed database and the netlist |
+| `make handoff`, `make handoff-check` | the hand-off views of the final database (GDS, abstract LEF, a Liberty model for each corner, netlist, SPEF, SDC for each mode) into `build/handoff/`, and their read-back against the block's own port timing |
 
 The flow runs on four threads up to the clock tree and eight for routing
 (`FLOW_CORES`, `ROUTE_CORES`); results repeat exactly only at these counts.
@@ -87,24 +88,37 @@ sessions, and is created empty otherwise.
 
 ## Open items
 
-- Every miss of the first full sign-off run stands in `signoff/pending` with
-  its figure: setup and hold by tens of picoseconds, slew on 16 pins and the
-  scan port buffers, M6 width at the grid's via stacks, IR drop at the SRAMs,
-  and the `rtl` proof, whose register correspondence fails (758 registers
-  without a partner) while `equiv` and `gatesim` pass.
-- The trunk report misses at one buffer SRAM (365.6 ps, skew 108.5 ps); the
-  balancing ran on placement parasitics and routing made that branch later.
+The last full sign-off run is still the one on `eco-1`, and every miss of it
+stands in `signoff/pending`. The flow has changed since at the cause of each
+miss, and no routed database of the changed flow has been judged yet:
+
+- IR drop and M6 width: the power grid was redesigned
+  (`flow/scripts/pdn.tcl`, specification Sizes and margins). The sign-off
+  command's own drop analysis, run on the `eco-1` database with the new grid
+  built in, gives 1.44% on VDD and 1.29% on VSS against 2%, and no M6 landing
+  over 640 nm (`runs/2026-12-24-power-grid.rst`). These are figures of a
+  trial, not of a routed layout.
+- `rtl`: synthesis merged eight registers that equal others, and the proof
+  lost them. Synthesis now keeps every flop
+  (`flow/scripts/synth_keep_flops.tcl`); `signoff run --only rtl` then passes
+  on the synthesized and scan-swapped netlist (every register paired, 156
+  next states resting on random runs), and `equiv` passes. The final layout
+  has not been judged with it.
+- Clock trunk: the nine buffer SRAMs hang on two channel buffers, each fed
+  by a single wire from the gate, instead of one nine-sink net that routed
+  45 ps later than estimated. Judged at the clock tree only.
+- Timing and slew: repair keeps 20 ps of setup margin and 20% of slew and
+  capacitance margin, and the scan ports get their buffers when the chains
+  are stitched.
 - A second routed-database ECO round (scan port buffers, repair on extracted
   parasitics, 827 hold buffers and 1,655 nets routed again) stopped the
   detailed router with a crash after it reassigned every track
-  (`runs/2026-12-24-signoff.rst`). The ECO script is back to its first
-  round, which reproduces eco-1. The repair round needs the route kept on the
-  untouched nets, as a DEF-based ECO does.
-- Without fences the units do not land where the plan puts them. The log
-  counters fill the north-west, part of the scrubber sits in the SRAM
-  channels, and the write path fills the north-east rather than the north
-  band.
+  (`runs/2026-12-24-signoff.rst`). It has not been reduced to a smaller case.
+  The ECO script is back to its first round.
+- No unit has a fence. Soft blockages over the SRAM pin channels cost 350 ps
+  of placed setup and were dropped (specification, Floorplan).
 - The scrubber's cancel and pass counts saturate at 65,535, which no bench run
   reaches.
-- The hand-off views (`make handoff`: abstract LEF, a timing model for each
-  corner, netlist, SPEF, SDC, GDS) are scripted but were not run.
+- The hand-off views (`make handoff`, `make handoff-check`) were built and
+  read back once, from the `eco-1` database (`runs/2026-12-24-handoff.rst`);
+  they are not a release.
