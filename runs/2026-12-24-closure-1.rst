@@ -142,3 +142,47 @@ at every register region, so the placement estimate is pessimistic for the
 far sinks. Whether t4 meets 350 ps and 80 ps is for the routed database to
 show. Hold repair needed 2,825 buffers against 3,182 on t2, and setup after
 repair is +22.1 ps against +9.0 ps, with the 20 ps margin.
+
+Register correspondence on t4
+-----------------------------
+
+``signoff run --only rtl,equiv`` on the placed and stitched database of
+place-6 (a copy of the configuration with ``files.odb`` at ``3_place.odb``,
+out folder ``build/signoff/rtl_t4``)::
+
+   PASS  equiv        6 of 6 items passed, 44 s
+   PASS  rtl          7 of 7 items passed, 210 s
+         note: not a full proof: 159 of 42368 compare points rest on 20000 random cycles (u_read.r2_s1[10], ...)
+
+On eco-1 the same check failed after 1,343 s with 10,484 of 12,864 next
+states unproved. The points left to random cycles are the second syndrome
+(``u_read.r2_s1``) and the encoded line (``u_write.w2_line``), whose XOR trees
+synthesis restructured.
+
+Global route of t4 (grt-6)
+--------------------------
+
+Global route with repair on its parasitics, 8 threads
+(``5_1_grt.log``)::
+
+   Total          2831711       1000729           35.34%             0 /  0 /  0
+   [INFO RSZ-0034] Found 30 slew violations.
+   [INFO RSZ-0038] Inserted 51 buffers in 28 nets.
+   repair_timing -setup_margin 20 -hold_margin 10 -repair_tns 100 -verbose
+   [INFO RSZ-0094] Found 11 endpoints with setup violations.
+   [INFO RSZ-0046] Found 395 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 398 hold buffers.
+
+Eleven endpoints (the log's write pointer first) lay inside the 20 ps margin
+at +3.3 ps and were repaired. After repair setup is +26.4 ps and hold +9.7 ps,
+with no overflow and 697,290 um of global routes. With the 16 ps that routing
+cost on eco-1, that leaves about 10 ps of setup at detailed route.
+``runs/global-route-t4.png`` is the layout after this step (colours as in the
+README's picture).
+
+Not run
+-------
+
+Detailed routing of t4 was started but not finished in this round, so the
+routed trunk report, the scan shift simulation and the full sign-off run on
+t4 are still to come. Every row of ``signoff/pending`` stays until that run.

@@ -18,3 +18,4 @@ place-5,2026-12-24,979c1ac,global route after placement,-306.00,-9435.86,-5.95,0
 cts-5,2026-12-24,979c1ac,clock tree and repair,20.25,,9.04,,,19682,49032,2026-12-24-closure-1.rst,variant t3; channel buffers: memory groups within 5 ps per channel before balancing; trunk report SS placement parasitics: skew 68.1 ps, log region 357.3 ps (spread placement)
 place-6,2026-12-24,b685d77,global route after placement,22.40,0,-1.93,0,,19673,48970,2026-12-24-closure-1.rst,variant t4: every change of this round without the channel blockages; wirelength 646572 um
 cts-6,2026-12-24,b685d77,clock tree and repair,22.14,,8.05,,,19673,48970,2026-12-24-closure-1.rst,variant t4: memory groups 289-297 ps after balancing; trunk report SS placement parasitics core_clk 293.6-371.0 ps skew 77.4 ps; 2825 hold buffers
+grt-6,2026-12-24,b685d77,global route and repair,26.43,0,9.68,0,,19673,48970,2026-12-24-closure-1.rst,variant t4: 11 setup endpoints inside the 20 ps margin repaired; 398 hold buffers; wirelength 697290 um

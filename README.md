@@ -100,9 +100,9 @@ miss, and no routed database of the changed flow has been judged yet:
   trial, not of a routed layout.
 - `rtl`: synthesis merged eight registers that equal others, and the proof
   lost them. Synthesis now keeps every flop
-  (`flow/scripts/synth_keep_flops.tcl`); `signoff run --only rtl` then passes
-  on the synthesized and scan-swapped netlist (every register paired, 156
-  next states resting on random runs), and `equiv` passes. The final layout
+  (`flow/scripts/synth_keep_flops.tcl`); `signoff run --only rtl,equiv` then
+  passes on the placed and stitched database of place-6 (every register
+  paired, 159 of 42,368 points resting on random cycles). The final layout
   has not been judged with it.
 - Clock trunk: the nine buffer SRAMs hang on two channel buffers, each fed
   by a single wire from the gate, instead of one nine-sink net that routed
