@@ -61,6 +61,8 @@ ci: model-python function early check-placement vt-share reset-check
 # if any of them failed.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_OUT = $(BUILD)/signoff/full
+# a release run passes --release, a run that updates runs/signoff.csv passes --record
+SIGNOFF_FLAGS ?=
 OWN_CHECKS = \
 	"utilization and floorplan|$(PYTHON) scripts/check_placement.py $(FLOW_RESULTS)/3_place.odb --floorplan $(FLOW_RESULTS)/2_floorplan.odb" \
 	"SLVT share|$(PYTHON) scripts/check_vt_share.py $(FINAL_ODB)" \
@@ -75,7 +77,7 @@ signoff: final
 	if [ $$run -ne 0 ] || [ $$scripts -ne 0 ]; then echo "signoff: failed (command $$run, own checks $$scripts)"; exit 1; fi
 
 signoff-run: design.json
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 signoff-scripts:
 	@failed=0; \
