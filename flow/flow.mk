@@ -35,7 +35,7 @@ PLACE_INPUTS = build/stamps/floorplan-$(FLOW_VARIANT) flow/config.mk \
 CTS_INPUTS = build/stamps/place-$(FLOW_VARIANT) flow/config.mk flow/constraints \
 	$(addprefix $(SCRIPTS)/,clock_tree.tcl clock_balance.tcl post_cts.tcl)
 ROUTE_INPUTS = build/stamps/cts-$(FLOW_VARIANT) flow/config.mk $(SCRIPTS)/pre_global_route.tcl
-ECO_INPUTS = build/stamps/route-$(FLOW_VARIANT) $(SCRIPTS)/eco_route.tcl
+ECO_INPUTS = build/stamps/route-$(FLOW_VARIANT) $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/eco_route.tcl
 FINAL_INPUTS = build/stamps/eco-$(FLOW_VARIANT) flow/config.mk $(SCRIPTS)/pre_final_report.tcl
 
 synth:
@@ -91,13 +91,15 @@ route: cts
 	  $(STAGE) stamp route-$(FLOW_VARIANT) $(ROUTE_INPUTS); \
 	fi
 
-# the last fixes, by script on the routed database; the routed result is kept beside it
+# the last fixes, by script on the routed database and its extracted parasitics; the routed
+# result is kept beside it
 eco: route
 	@if $(STAGE) fresh eco-$(FLOW_VARIANT) $(ECO_INPUTS) && [ -f $(FLOW_RESULTS)/5_route_pre_eco.odb ]; then \
 	  echo "eco: inputs unchanged"; touch $(FLOW_RESULTS)/5_route.odb; \
 	else \
 	  rm -f $(FLOW_RESULTS)/6_* && \
 	  if [ ! -f $(FLOW_RESULTS)/5_route_pre_eco.odb ]; then cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_pre_eco.odb; fi && \
+	  $(FLOW_MAKE) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run && \
 	  $(FLOW_MAKE) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
 	  $(STAGE) stamp eco-$(FLOW_VARIANT) $(ECO_INPUTS); \
 	fi

@@ -24,6 +24,7 @@ LIBERTY = os.path.join(FLOW_HOME, "platforms/asap7/lib/NLDM")
 POWER_TCL = os.path.join(REPO, "scripts/power_check.tcl")
 SDC = os.path.join(REPO, "flow/constraints/northing_ecc.sdc")
 
+CLOCK_PERIODS_NS = {"core_clk": 1.0, "ring_clk": 10.0, "ref_clk": 40.0}
 IDLE_LIMIT = 0.15
 ANNOTATED_LIMIT = 0.90
 WINDOW_TOLERANCE_NS = 1.0
@@ -283,6 +284,10 @@ def power(database, spef, liberty, vcd, scope, log):
         fields = line.split()
         if fields[:1] == ["ORIGIN"] and len(fields) == 3:
             figures["origins"][fields[1]] = int(fields[2])
+        elif fields[:1] == ["TOGGLE"] and len(fields) == 4:
+            figures.setdefault("toggle", {})[fields[1]] = (int(fields[2]), float(fields[3]))
+        elif fields[:1] == ["GATE"] and len(fields) == 3:
+            figures.setdefault("gates", {})[fields[1]] = float(fields[2])
         elif fields[:1] == ["PARASITICS"]:
             figures["parasitics"] = " ".join(fields[1:])
         elif len(fields) == 6 and fields[0] in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
@@ -290,7 +295,7 @@ def power(database, spef, liberty, vcd, scope, log):
     origins = figures["origins"]
     if origins:
         figures["annotated"] = (origins.get("vcd", 0) + origins.get("clock", 0), sum(origins.values()))
-    needed = ["annotated", "parasitics", "Sequential", "Combinational", "Clock", "Macro", "Total"]
+    needed = ["annotated", "parasitics", "toggle", "gates", "Sequential", "Combinational", "Clock", "Macro", "Total"]
     if any(key not in figures for key in needed):
         raise Miss(f"report from {log} not understood, missing " + " ".join(key for key in needed if key not in figures))
     figures["cells"] = figures["Total"] - figures["Macro"]
@@ -305,6 +310,12 @@ def describe(label, vcd, window, figures):
           f"{annotated} of {counted} pins annotated ({100.0 * annotated / counted:.1f}%: "
           f"dump {figures['origins'].get('vcd', 0)}, ungated clock {figures['origins'].get('clock', 0)}; "
           f"not annotated: {others or 'none'})")
+    for clock, (registers, density) in sorted(figures["toggle"].items()):
+        period = CLOCK_PERIODS_NS.get(clock)
+        rate = f", {density * period * 1e-9:.4f} a cycle" if period else ""
+        print(f"{label:5} toggle rate {clock}: {registers} register outputs, {density:.4g} transitions/s{rate}")
+    for gate, duty in sorted(figures["gates"].items()):
+        print(f"{label:5} clock gate {gate}: enable high {100.0 * duty:.1f}% of the window")
     print(f"{label:5} standard cells {1e3 * figures['cells']:.3f} mW (sequential {1e3 * figures['Sequential']:.3f}, "
           f"combinational {1e3 * figures['Combinational']:.3f}, clock {1e3 * figures['Clock']:.3f}), "
           f"macros {1e3 * figures['Macro']:.3f} mW, total {1e3 * figures['Total']:.3f} mW")

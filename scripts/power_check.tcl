@@ -44,5 +44,20 @@ dict for {origin count} $origins {
   puts "ORIGIN $origin $count"
 }
 
+# activity behind the figure: mean toggle density of the register outputs of each clock, and the
+# share of time that each clock gate's enable is high
+foreach clock [all_clocks] {
+  set pins [all_registers -clock $clock -output_pins]
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [lindex [get_property $pin activity] 0]}]
+  }
+  puts "TOGGLE [get_name $clock] [llength $pins] [expr {[llength $pins] ? $total / [llength $pins] : 0.0}]"
+}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+  puts "GATE [get_full_name $gate] [lindex [get_property $enable activity] 1]"
+}
+
 report_power -digits 6
 puts "POWER DONE"
