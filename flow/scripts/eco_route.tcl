@@ -1,5 +1,5 @@
-# routed-database ECO: slew, setup and hold repair on the extracted parasitics, then an incremental
-# route of the nets that changed; every other net keeps its wires
+# routed-database ECO: slew, setup and hold repair on the extracted parasitics, then a detailed route
+# from the global routes, which change only for the nets that the repairs changed
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_pre_eco.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -99,8 +99,17 @@ foreach net $changed {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [llength $changed] nets routed again"
+puts "eco: [llength $changed] nets changed"
 global_route -end_incremental
+
+# Every signal net is then routed again from its global route. A detailed route that kept the wires
+# of the unchanged nets stopped in its third pass with DRT-1231, a pin without access point on a net
+# that the repairs had not touched.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
