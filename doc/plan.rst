@@ -831,6 +831,15 @@ Repair margins, 20 ps of setup and 20% of slew and capacitance
    ``eco-1`` came from an SRAM clock that arrived late, which the channel
    buffers remove.
 
+Routed-database ECO, 5 ps of setup and 4 ps of hold
+   The ECO repairs on parasitics extracted from the routed wires with the
+   sign-off extraction rules. On the ``eco-1`` database that extraction read
+   -16.24 ps of setup and -22.02 ps of hold against sign-off's -16.13 and
+   -21.67, so the extraction itself needs almost no margin. The margins
+   cover the nets that the ECO changes, which are timed on placement
+   estimates until they are routed again, and the detailed route that
+   follows.
+
 The design is flat, so no timing script across a hierarchy is needed.
 
 Verification

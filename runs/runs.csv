@@ -19,3 +19,5 @@ cts-5,2026-12-24,979c1ac,clock tree and repair,20.25,,9.04,,,19682,49032,2026-12
 place-6,2026-12-24,b685d77,global route after placement,22.40,0,-1.93,0,,19673,48970,2026-12-24-closure-1.rst,variant t4: every change of this round without the channel blockages; wirelength 646572 um
 cts-6,2026-12-24,b685d77,clock tree and repair,22.14,,8.05,,,19673,48970,2026-12-24-closure-1.rst,variant t4: memory groups 289-297 ps after balancing; trunk report SS placement parasitics core_clk 293.6-371.0 ps skew 77.4 ps; 2825 hold buffers
 grt-6,2026-12-24,b685d77,global route and repair,26.43,0,9.68,0,,19673,48970,2026-12-24-closure-1.rst,variant t4: 11 setup endpoints inside the 20 ps margin repaired; 398 hold buffers; wirelength 697290 um
+route-7,2026-12-24,abd3bf2,detailed route,-3.24,,-3.82,0,6,19673,48970,2026-12-24-closure-2.rst,variant t4; 6 Rect Only markers on the core_clk pin net; slacks from the ECO stage's extraction; trunk report SS core_clk 262.6-326.9 ps skew 64.3 ps
+eco-3,2026-12-24,02d9775,routed-database ECO (stopped),,,,,,19673,48970,2026-12-24-closure-2.rst,variant t4: 11 slew buffers 51 hold buffers 136 nets; incremental detailed route stopped with DRT-1231 on an untouched pin
