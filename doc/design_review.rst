@@ -131,10 +131,12 @@ specification or the Northing-ECC interface specification.
        clock wires on M5 to M7.
      - ``scripts/trunk_report.py`` on the clock-tree and routed databases
        (run records "Clock trunk" and "Routing and first full sign-off run").
-       Open: on the routed ``eco-1`` one buffer SRAM reached 365.6 ps and
-       core_clk skew 108.5 ps, against 350 ps and 80 ps; the channel
-       buffers of the specification's Clock trunk and gating are the fix,
-       not yet confirmed on a routed database.
+       On the routed ``eco-1`` one buffer SRAM reached 365.6 ps and
+       core_clk skew 108.5 ps. With the channel buffers of the
+       specification's Clock trunk and gating, the routed database of run
+       ``route-7`` gives 262.6 to 326.9 ps and 64.3 ps of skew at SS in both
+       modes, every region within 80 ps (run record "Closure, second
+       round").
    * - B4
      - ``RANKS`` moves the cell count by too little to reach 48,000 if the
        estimate is off. With two subchannels a rank is about 960 cells, 8%
