@@ -21,7 +21,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(FLOW_ARGS)
 
-.PHONY: synth floorplan place place-report cts route eco final
+.PHONY: synth floorplan place place-report cts route eco swap final
 
 # a stage reruns when the content of its inputs changes, not their dates: when the
 # stamp matches, its results are touched so that the flow's own date rules keep them
@@ -36,7 +36,8 @@ CTS_INPUTS = build/stamps/place-$(FLOW_VARIANT) flow/config.mk flow/constraints 
 	$(addprefix $(SCRIPTS)/,clock_tree.tcl clock_balance.tcl post_cts.tcl)
 ROUTE_INPUTS = build/stamps/cts-$(FLOW_VARIANT) flow/config.mk $(SCRIPTS)/pre_global_route.tcl
 ECO_INPUTS = build/stamps/route-$(FLOW_VARIANT) $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/eco_route.tcl
-FINAL_INPUTS = build/stamps/eco-$(FLOW_VARIANT) flow/config.mk $(SCRIPTS)/pre_final_report.tcl
+SWAP_INPUTS = build/stamps/eco-$(FLOW_VARIANT) $(SCRIPTS)/swap_extract.tcl $(SCRIPTS)/eco_swap.tcl
+FINAL_INPUTS = build/stamps/swap-$(FLOW_VARIANT) flow/config.mk $(SCRIPTS)/pre_final_report.tcl
 
 synth:
 	@if $(STAGE) fresh synth-$(FLOW_VARIANT) $(SYNTH_INPUTS) && [ -f $(FLOW_OBJECTS)/core_area.mk ]; then \
@@ -97,15 +98,27 @@ eco: route
 	@if $(STAGE) fresh eco-$(FLOW_VARIANT) $(ECO_INPUTS) && [ -f $(FLOW_RESULTS)/5_route_pre_eco.odb ]; then \
 	  echo "eco: inputs unchanged"; touch $(FLOW_RESULTS)/5_route.odb; \
 	else \
-	  rm -f $(FLOW_RESULTS)/6_* && \
+	  rm -f $(FLOW_RESULTS)/6_* $(FLOW_RESULTS)/5_route_pre_swap.odb && \
 	  if [ ! -f $(FLOW_RESULTS)/5_route_pre_eco.odb ]; then cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_pre_eco.odb; fi && \
 	  $(FLOW_MAKE) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run && \
 	  $(FLOW_MAKE) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
 	  $(STAGE) stamp eco-$(FLOW_VARIANT) $(ECO_INPUTS); \
 	fi
 
+# threshold swaps on the routed and repaired database; the routed result is kept beside it
+swap: eco
+	@if $(STAGE) fresh swap-$(FLOW_VARIANT) $(SWAP_INPUTS) && [ -f $(FLOW_RESULTS)/5_route_pre_swap.odb ]; then \
+	  echo "swap: inputs unchanged"; touch $(FLOW_RESULTS)/5_route.odb; \
+	else \
+	  rm -f $(FLOW_RESULTS)/6_* && \
+	  if [ ! -f $(FLOW_RESULTS)/5_route_pre_swap.odb ]; then cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_pre_swap.odb; fi && \
+	  $(FLOW_MAKE) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/swap_extract.tcl RUN_LOG_NAME_STEM=5_5_swap_extract run && \
+	  $(FLOW_MAKE) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap run && \
+	  $(STAGE) stamp swap-$(FLOW_VARIANT) $(SWAP_INPUTS); \
+	fi
+
 # final database, reports and GDS
-final: eco
+final: swap
 	@if $(STAGE) fresh final-$(FLOW_VARIANT) $(FINAL_INPUTS) && [ -f $(FLOW_RESULTS)/6_final.gds ]; then \
 	  echo "final: inputs unchanged"; touch $(FLOW_RESULTS)/6_*; \
 	else \

@@ -5,16 +5,16 @@ northing_ecc,bench_idle_end_ns,7170.25
 northing_ecc,bench_idle_start_ns,5670.25
 northing_ecc,bench_load_end_ns,3233.25
 northing_ecc,bench_load_start_ns,1233.25
-northing_ecc,cell_area_um2,9417.05
-northing_ecc,core_area_um2,19681.9
-northing_ecc,die_area_um2,20930
+northing_ecc,cell_area_um2,9312.48
+northing_ecc,core_area_um2,19672.9
+northing_ecc,die_area_um2,20920.8
 northing_ecc,excepted_endpoints,400
 northing_ecc,exceptions,18
-northing_ecc,hold_slack_ns,-0.021668
+northing_ecc,hold_slack_ns,0.003991
 northing_ecc,max_delays_ns,1
 northing_ecc,period_ns,1
-northing_ecc,power_mw,71.5125
-northing_ecc,setup_slack_ns,-0.016134
-northing_ecc,synth_cells,49022
-northing_ecc,timed_endpoints,56892
-northing_ecc,wire_length_um,603230
+northing_ecc,power_mw,71.1628
+northing_ecc,setup_slack_ns,-0.00396
+northing_ecc,synth_cells,48960
+northing_ecc,timed_endpoints,56924
+northing_ecc,wire_length_um,584967
