@@ -21,3 +21,5 @@ cts-6,2026-12-24,b685d77,clock tree and repair,22.14,,8.05,,,19673,48970,2026-12
 grt-6,2026-12-24,b685d77,global route and repair,26.43,0,9.68,0,,19673,48970,2026-12-24-closure-1.rst,variant t4: 11 setup endpoints inside the 20 ps margin repaired; 398 hold buffers; wirelength 697290 um
 route-7,2026-12-24,abd3bf2,detailed route,-3.24,,-3.82,0,6,19673,48970,2026-12-24-closure-2.rst,variant t4; 6 Rect Only markers on the core_clk pin net; slacks from the ECO stage's extraction; trunk report SS core_clk 262.6-326.9 ps skew 64.3 ps
 eco-3,2026-12-24,02d9775,routed-database ECO (stopped),,,,,,19673,48970,2026-12-24-closure-2.rst,variant t4: 11 slew buffers 51 hold buffers 136 nets; incremental detailed route stopped with DRT-1231 on an untouched pin
+release-1,2026-12-24,30552e9,detailed route ECO and final,-3.24,,-3.82,0,0,19673,48960,2026-12-24-release.rst,release build from an empty folder (started at 02d9775); ECO 11 slew and 51 hold buffers then every net routed again; slacks before the ECO
+record-1,2026-12-24,30552e9,full sign-off on release-1,-3.96,-3.96,3.99,0,0,19673,48960,2026-12-24-release.rst,SIGNOFF FAIL: setup -3.96 ps at one log endpoint; rtl ir drc electrical pass (their old pending rows removed); IR 1.44%/1.29%

@@ -9,15 +9,22 @@ scrubs memory in the background and logs what it finds. The block
 `northing_ecc` is implemented flat in ASAP7 at 1.0 GHz with
 OpenROAD-flow-scripts and the project's own Tcl and Python hooks.
 
-![routed northing_ecc, cells coloured by unit](runs/routed.png)
+![routed northing_ecc, cells coloured by unit](runs/release.png)
 
-Routed database (`runs/routed.png`, run `route-trunk-2`): write path red, read
-path blue, response buffer green, scrubber orange, log and counters purple,
-register ring node and register block teal and pink, clock trunk and tree
-yellow, repair and hold buffers grey, SRAMs dark grey.
+Routed database of the release build (`runs/release.png`, run `release-1`,
+commit `30552e9`): write path red, read path blue, response buffer green,
+scrubber orange, log and counters purple, register ring node and register
+block teal and pink, clock trunk and tree yellow, repair and hold buffers
+grey, SRAMs dark grey.
 
-The design is **not signed off**. The open items are listed in
-`signoff/pending` and below.
+The design is **not signed off**. The last complete sign-off run (`record-1`,
+on the release build of commit `30552e9`) gave `SIGNOFF FAIL` with one timing
+miss: setup at SS in func is -3.96 ps at one log counter bit. Its other
+failures were pending rows whose checks now pass, and those rows are
+removed. A threshold-swap stage that closes the miss in its own timing
+(+13.6 ps) was added afterwards, and a release run of it with
+`signoff run --release` was under way when this was written
+(`runs/2026-12-24-release.rst`).
 
 ## RTL freeze
 
@@ -27,24 +34,33 @@ a report, a review or a failing test, named in its commit message.
 ## Targets and results
 
 Figures on the SRAMs rest on their typical-only Liberty and are estimates.
+Runs `release-1` and `record-1` are the release build from an empty build
+folder (scripts of commit `30552e9`) and the sign-off run on it
+(`runs/2026-12-24-release.rst`).
 
 | target | limit | result | run |
 |---|---|---|---|
-| throughput, each way | at least 64 GB/s | 64.0 GB/s | `signoff run --only lock,design,bench,coverage,mutants`, `+test=workload` |
-| read return to response, buffer empty | at most 6 cycles | 5 cycles | the same run, longest over all twelve bench runs |
-| line and branch coverage | 90% | passes (`make function`) | the same run |
-| synthesized cells | about 48,000 (RANKS 4 to 12) | 48,970 at RANKS 7, every flop kept | place-6 (`runs/2026-12-24-closure-1.rst`) |
-| starting utilization | 54% | 54.08% | place-6 (`scripts/check_placement.py`) |
-| core aspect (height / width) | about 1.4 | 1.40 (118.476 x 166.050 um core, die 122.796 x 170.370 um, 20,921 um2) | place-6 |
-| global-route overflow | none | 0 on M2 to M7 | route-trunk-2 |
-| router markers | none | 0 after the routed-database ECO | eco-1 (`runs/2026-12-24-routing.rst`) |
-| setup and hold at SS and FF with OCV, both modes | met | setup -16.1 ps (SS, func, 8 endpoints), hold -21.7 ps (FF, 5 SRAM inputs); estimates through the SRAMs | full sign-off run on eco-1 |
-| core_clk insertion delay and skew at SS | 350 ps, 80 ps | 365.6 ps and 108.5 ps, both set by one buffer SRAM; every other region within 324 ps and 33.4 ps of skew | eco-1, `scripts/trunk_report.py` |
-| idle standard-cell power | at most 15% of full load | 12.17% (4.45 of 36.6 mW, TT, routed) | eco-1, `scripts/power_check.py` |
-| sign-off power at the workload | recorded | 71.5 mW with the SRAMs at 3 mW each (estimate) | full sign-off run on eco-1 |
-| SLVT share | at most 32% of cells | 8.9% (5,269 of 58,992) | eco-1, `scripts/check_vt_share.py` |
-| static IR drop | at most 2% per rail | 9.73% on VDD, 2.90% on VSS, at the SRAMs; with the redesigned grid built into that database, 1.44% and 1.29% (estimate, not a routed layout) | full sign-off run on eco-1; grid-trial (`runs/2026-12-24-power-grid.rst`) |
-| full sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; rtl, ir, drc, slack and electrical fail (`signoff/pending`) | `runs/2026-12-24-signoff.rst` |
+| throughput, each way | at least 64 GB/s | 64.0 GB/s | record-1, `bench` (`+test=workload`) |
+| read return to response, buffer empty | at most 6 cycles | 5 cycles | record-1, longest over all twelve bench runs |
+| line and branch coverage | 90% | passes, 99.6% of branches | record-1, `coverage` |
+| synthesized cells | about 48,000 (RANKS 4 to 12) | 48,960 at RANKS 7, every flop kept | record-1 (`synth_cells`) |
+| starting utilization | 54% | 54.08% | release-1, `scripts/check_placement.py` |
+| die area (outline goal) | 20,720 to 21,140 um2 | 20,921 um2 (122.796 x 170.370 um, core 118.476 x 166.050) | record-1, `goals` |
+| global-route overflow | none | 0 on M2 to M7 | release-1 |
+| router markers | none | 0 after the ECO's detailed route | release-1 (`5_4_eco.log`) |
+| setup at SS with OCV, func and shift | met | func -3.96 ps (one endpoint, `u_log.event_valid` to a counter bit), shift +472.7 ps; estimates through the SRAMs | record-1, `slack` |
+| hold at SS, TT and FF, func and shift | met | +3.99 ps (FF), +23.9 ps (SS) | record-1, `slack` |
+| slew, capacitance, port buffers | Liberty and SDC limits | 0 pins over (worst slew 268.8 ps against 320), every switching port buffered | record-1, `electrical` |
+| core_clk insertion delay and skew at SS | 350 ps, 80 ps | 262.6 to 326.9 ps, 64.3 ps of skew, every region within 80 ps, func and shift | route-7, `scripts/trunk_report.py` (`runs/2026-12-24-closure-2.rst`) |
+| idle standard-cell power | at most 15% of full load | 12.23% (4.377 of 35.778 mW, TT, activity of `+test=workload`) | release-1, `scripts/power_check.py` |
+| sign-off power at the workload | recorded | 71.2 mW with the SRAMs at 3 mW each (estimate) | record-1, `power` |
+| SLVT share | at most 32% of cells | 9.3% (5,364 of 57,512) | release-1, `scripts/check_vt_share.py` |
+| static IR drop | at most 2% per rail | 1.44% on VDD (10.1 mV), 1.29% on VSS (9.0 mV), at the buffer SRAMs (estimate) | record-1, `ir` |
+| DRC, LVS | no class beyond a stock block's | pass (deck on 47 of 234 windows; LVS traces metal to pins) | record-1, `drc`, `lvs` |
+| register correspondence | every register proved | 13,062 of 13,221 next states proved, 159 on random cycles, every output and macro input proved | record-1, `rtl` |
+| scan shift through every chain | every chain | 18 of 18 chains (816 to 817, 117 and 10 flops) | release-1, `scripts/scan_shift_sim.py` |
+| four-state reset | no unknown control output | passes | release-1, `scripts/reset_x_check.py` |
+| full sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF FAIL: setup -3.96 ps; the other failures were pending rows that no longer fail | record-1 |
 
 ## Tools
 
@@ -62,7 +78,8 @@ Python 3 with pytest, and rumur for `make model`.
 | `make signoff` | everything from a clean checkout: the flow to GDS, `signoff run` in full, then the project's own checks (utilization and floorplan, SLVT share, clock trunk, idle power, scan shift, four-state reset); it fails if any part fails |
 | `make model` | reference-model tests and both Murphi models (outside CI) |
 | `make bench`, `make function` | `signoff run --only lock,design,bench`, and with coverage and mutants |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow by stage into `build/flow`; a stage reruns only when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make swap`, `make final` | the flow by stage into `build/flow`; a stage reruns only when the content of its inputs changes |
+| `make signoff SIGNOFF_FLAGS=--release`, `make signoff-run SIGNOFF_FLAGS=--record` | the release run, and a run that writes `runs/signoff.csv`; the command takes the two flags only in separate runs |
 | `make early`, `make check-placement`, `make vt-share`, `make reset-check` | the checks that CI runs on the placed database and the netlist |
 | `make handoff`, `make handoff-check` | the hand-off views of the final database (GDS, abstract LEF, a Liberty model for each corner, netlist, SPEF, SDC for each mode) into `build/handoff/`, and their read-back against the block's own port timing |
 
@@ -88,37 +105,25 @@ sessions, and is created empty otherwise.
 
 ## Open items
 
-The last full sign-off run is still the one on `eco-1`, and every miss of it
-stands in `signoff/pending`. The flow has changed since at the cause of each
-miss, and no routed database of the changed flow has been judged yet:
-
-- IR drop and M6 width: the power grid was redesigned
-  (`flow/scripts/pdn.tcl`, specification Sizes and margins). The sign-off
-  command's own drop analysis, run on the `eco-1` database with the new grid
-  built in, gives 1.44% on VDD and 1.29% on VSS against 2%, and no M6 landing
-  over 640 nm (`runs/2026-12-24-power-grid.rst`). These are figures of a
-  trial, not of a routed layout.
-- `rtl`: synthesis merged eight registers that equal others, and the proof
-  lost them. Synthesis now keeps every flop
-  (`flow/scripts/synth_keep_flops.tcl`); `signoff run --only rtl,equiv` then
-  passes on the placed and stitched database of place-6 (every register
-  paired, 159 of 42,368 points resting on random cycles). The final layout
-  has not been judged with it.
-- Clock trunk: the nine buffer SRAMs hang on two channel buffers, each fed
-  by a single wire from the gate, instead of one nine-sink net that routed
-  45 ps later than estimated. Judged at the clock tree only.
-- Timing and slew: repair keeps 20 ps of setup margin and 20% of slew and
-  capacitance margin, and the scan ports get their buffers when the chains
-  are stitched.
-- A second routed-database ECO round (scan port buffers, repair on extracted
-  parasitics, 827 hold buffers and 1,655 nets routed again) stopped the
-  detailed router with a crash after it reassigned every track
-  (`runs/2026-12-24-signoff.rst`). It has not been reduced to a smaller case.
-  The ECO script is back to its first round.
+- Setup at SS in func: -3.96 ps on one path through the log counters, which
+  spread over the north-west of the core (see the picture). The
+  threshold-swap stage (`flow/scripts/eco_swap.tcl`) moves the cells on that
+  path one threshold down without touching a wire, and reads +13.6 ps in its
+  own session. The release run of it is recorded in
+  `runs/2026-12-24-release.rst`.
+- The routed-database ECO routes every signal net again from its global
+  route. A detailed route that kept the wires of the untouched nets stopped
+  with DRT-1231 on an untouched pin (run eco-3), and its cause was not found.
+- The crash of the second ECO round came from extraction in the routing
+  session, which rewrites the wires that it reads; extraction now runs in a
+  session of its own (`runs/2026-12-24-closure-2.rst`).
 - No unit has a fence. Soft blockages over the SRAM pin channels cost 350 ps
-  of placed setup and were dropped (specification, Floorplan).
+  of placed setup and were dropped (specification, Floorplan). The last
+  setup path lies in the spread log counters, so a region for the log is the
+  next floorplan change to try.
+- The sign-off drop analysis assigns each SRAM 5.25 mW from its Liberty and
+  workload, against the specification's 3 mW; the grid was sized for the
+  larger figure.
 - The scrubber's cancel and pass counts saturate at 65,535, which no bench run
   reaches.
-- The hand-off views (`make handoff`, `make handoff-check`) were built and
-  read back once, from the `eco-1` database (`runs/2026-12-24-handoff.rst`);
-  they are not a release.
+- The Liberty models of the hand-off have no pg_pin groups.
