@@ -112,9 +112,11 @@ The last setup miss::
 
 The path leaves ``u_log.event_valid`` (SDFHx1, six loads, 202 ps of slew at
 its output) and crosses the log counters, which lie spread over the
-north-west of the core. Routing every net again in the ECO cost 0.7 ps
-against the route that it replaced (-3.24 ps before the repairs, which then
-read +11.3 ps on placement estimates for the changed nets).
+north-west of the core. Before the ECO the worst setup slack was -3.24 ps at
+other log endpoints; the repair session read +11.3 ps after its resizing,
+with placement estimates on the changed nets, and routing every net again
+left this path at -3.96 ps. A repair margin of 5 ps was not enough for a
+full reroute.
 
 The ECO's own repair with ``repair_timing -sequence vt_swap`` stopped with a
 segmentation fault on this database. ``flow/scripts/eco_swap.tcl`` does the
