@@ -183,9 +183,9 @@ specification or the Northing-ECC interface specification.
        asynchronous reset, which drive every synchronous reset and clock
        enable request, so both edges are timed.
      - ``+test=resets``, ``+test=phases``. Setup and hold of the reset
-       paths after the clock tree: the full sign-off run on ``eco-1`` met
-       setup and hold on every reset path (its misses lie in the log and on
-       SRAM data inputs, run record "First full sign-off run").
+       paths after the clock tree: the sign-off run ``record-1`` on the
+       release build met setup and hold on every reset path (its one miss
+       lies inside the log, run record "Release build and sign-off runs").
    * - F4
      - A host read overtakes an accepted write to the same line that has not
        yet left the engine.
@@ -204,9 +204,9 @@ specification or the Northing-ECC interface specification.
        arrival at the port registers, and the input hold buffers are counted
        in the area.
      - placed timing of ``place-3`` with ideal clocks meets setup on every
-       port path, and the full sign-off run on ``eco-1`` met every port
-       budget with the routed tree at SS and FF (run record "First full
-       sign-off run").
+       port path, and the sign-off run ``record-1`` on the release build met
+       every port budget with the routed tree at SS, TT and FF (run record
+       "Release build and sign-off runs").
    * - F6
      - The error counters merge the devices of the channel's two
        subchannels, so a failing device cannot be told from its neighbour.

@@ -688,7 +688,12 @@ setup miss of ``eco-1`` (16 ps in the log's rank decode) is gate sizing on a
 high-fanout decode, which repair with a setup margin covers. A fence around
 the log would move the counters away from the host write bus that feeds their
 addresses. A region is reconsidered if a worst path or the congestion map
-after routing shows wire across a unit's spread.
+after routing shows wire across a unit's spread. In the release build (run
+``record-1``) the one setup miss, 4 ps, is again in the log:
+``u_log.event_valid`` drives six loads across the spread counters with
+202 ps of slew. Threshold swaps on that path close it without a region, so
+the log stays free; a region for the counters is the next change if such
+paths grow.
 
 .. list-table::
    :header-rows: 1
@@ -837,8 +842,10 @@ Routed-database ECO, 5 ps of setup and 4 ps of hold
    -16.24 ps of setup and -22.02 ps of hold against sign-off's -16.13 and
    -21.67, so the extraction itself needs almost no margin. The margins
    cover the nets that the ECO changes, which are timed on placement
-   estimates until they are routed again, and the detailed route that
-   follows.
+   estimates until they are routed again. The ECO then routes every net
+   again, which in the release build moved the worst setup path from the
+   repair's +11 ps to -3.96 ps. The threshold swaps that follow keep the
+   wires, so their 5 ps margin covers only the extraction.
 
 The design is flat, so no timing script across a hierarchy is needed.
 
