@@ -11,20 +11,19 @@ OpenROAD-flow-scripts and the project's own Tcl and Python hooks.
 
 ![routed northing_ecc, cells coloured by unit](runs/release.png)
 
-Routed database of the release build (`runs/release.png`, run `release-1`,
-commit `30552e9`): write path red, read path blue, response buffer green,
+Final database of the release run (`runs/release.png`, run `release-2`,
+commit `784a8ca`): write path red, read path blue, response buffer green,
 scrubber orange, log and counters purple, register ring node and register
 block teal and pink, clock trunk and tree yellow, repair and hold buffers
 grey, SRAMs dark grey.
 
-The design is **not signed off**. The last complete sign-off run (`record-1`,
-on the release build of commit `30552e9`) gave `SIGNOFF FAIL` with one timing
-miss: setup at SS in func is -3.96 ps at one log counter bit. Its other
-failures were pending rows whose checks now pass, and those rows are
-removed. A threshold-swap stage that closes the miss in its own timing
-(+13.6 ps) was added afterwards, and a release run of it with
-`signoff run --release` was under way when this was written
-(`runs/2026-12-24-release.rst`).
+`signoff run signoff/northing_ecc.toml --release` gave **SIGNOFF PASS** for
+`northing_ecc` in func and shift at SS, TT and FF (run `release-2`, commit
+`784a8ca`), and the project's own checks passed on the same database. That
+run reused the flow stages that an earlier `make signoff` of the same
+checkout had built from an empty build folder, and its record came from a
+separate `--record` run; one uninterrupted run from a clean checkout at this
+commit has not been made (`runs/2026-12-24-release.rst`).
 
 ## RTL freeze
 
@@ -34,33 +33,34 @@ a report, a review or a failing test, named in its commit message.
 ## Targets and results
 
 Figures on the SRAMs rest on their typical-only Liberty and are estimates.
-Runs `release-1` and `record-1` are the release build from an empty build
-folder (scripts of commit `30552e9`) and the sign-off run on it
-(`runs/2026-12-24-release.rst`).
+Run `release-1` is the release build from an empty build folder (scripts of
+commit `30552e9`), `release-2` the swap stage, the final stage, the release
+sign-off run and the project's checks on it (commit `784a8ca`); both are in
+`runs/2026-12-24-release.rst`.
 
 | target | limit | result | run |
 |---|---|---|---|
-| throughput, each way | at least 64 GB/s | 64.0 GB/s | record-1, `bench` (`+test=workload`) |
-| read return to response, buffer empty | at most 6 cycles | 5 cycles | record-1, longest over all twelve bench runs |
-| line and branch coverage | 90% | passes, 99.6% of branches | record-1, `coverage` |
-| synthesized cells | about 48,000 (RANKS 4 to 12) | 48,960 at RANKS 7, every flop kept | record-1 (`synth_cells`) |
-| starting utilization | 54% | 54.08% | release-1, `scripts/check_placement.py` |
-| die area (outline goal) | 20,720 to 21,140 um2 | 20,921 um2 (122.796 x 170.370 um, core 118.476 x 166.050) | record-1, `goals` |
+| throughput, each way | at least 64 GB/s | 64.0 GB/s | release-2, `bench` (`+test=workload`) |
+| read return to response, buffer empty | at most 6 cycles | 5 cycles | release-2, longest over all twelve bench runs |
+| line and branch coverage | 90% | 99.6% of lines, 99.6% of branches | release-2, `coverage` |
+| synthesized cells | about 48,000 (RANKS 4 to 12) | 48,960 at RANKS 7, every flop kept | release-2 (`synth_cells`) |
+| starting utilization | 54% | 54.08% | release-2, `scripts/check_placement.py` |
+| die area (outline goal) | 20,720 to 21,140 um2 | 20,921 um2 (122.796 x 170.370 um, core 118.476 x 166.050) | release-2, `goals` |
 | global-route overflow | none | 0 on M2 to M7 | release-1 |
 | router markers | none | 0 after the ECO's detailed route | release-1 (`5_4_eco.log`) |
-| setup at SS with OCV, func and shift | met | func -3.96 ps (one endpoint, `u_log.event_valid` to a counter bit), shift +472.7 ps; estimates through the SRAMs | record-1, `slack` |
-| hold at SS, TT and FF, func and shift | met | +3.99 ps (FF), +23.9 ps (SS) | record-1, `slack` |
-| slew, capacitance, port buffers | Liberty and SDC limits | 0 pins over (worst slew 268.8 ps against 320), every switching port buffered | record-1, `electrical` |
-| core_clk insertion delay and skew at SS | 350 ps, 80 ps | 262.6 to 326.9 ps, 64.3 ps of skew, every region within 80 ps, func and shift | route-7, `scripts/trunk_report.py` (`runs/2026-12-24-closure-2.rst`) |
-| idle standard-cell power | at most 15% of full load | 12.23% (4.377 of 35.778 mW, TT, activity of `+test=workload`) | release-1, `scripts/power_check.py` |
-| sign-off power at the workload | recorded | 71.2 mW with the SRAMs at 3 mW each (estimate) | record-1, `power` |
-| SLVT share | at most 32% of cells | 9.3% (5,364 of 57,512) | release-1, `scripts/check_vt_share.py` |
-| static IR drop | at most 2% per rail | 1.44% on VDD (10.1 mV), 1.29% on VSS (9.0 mV), at the buffer SRAMs (estimate) | record-1, `ir` |
-| DRC, LVS | no class beyond a stock block's | pass (deck on 47 of 234 windows; LVS traces metal to pins) | record-1, `drc`, `lvs` |
-| register correspondence | every register proved | 13,062 of 13,221 next states proved, 159 on random cycles, every output and macro input proved | record-1, `rtl` |
-| scan shift through every chain | every chain | 18 of 18 chains (816 to 817, 117 and 10 flops) | release-1, `scripts/scan_shift_sim.py` |
-| four-state reset | no unknown control output | passes | release-1, `scripts/reset_x_check.py` |
-| full sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF FAIL: setup -3.96 ps; the other failures were pending rows that no longer fail | record-1 |
+| setup at SS with OCV | met | func +13.6 ps, shift +472.7 ps; estimates through the SRAMs | release-2, `slack` |
+| hold at SS, TT and FF, both modes | met | +23.9, +12.7, +4.0 ps | release-2, `slack` |
+| slew, capacitance, port buffers | Liberty and SDC limits | 0 pins over (worst slew 268.4 ps against 320), every switching port buffered | release-2, `electrical` |
+| core_clk insertion delay and skew at SS, every flop and SRAM pin | 350 ps, 80 ps | 263.2 to 326.7 ps, 63.5 ps of skew, every region within 45.2 ps, func and shift | release-2, `scripts/trunk_report.py` |
+| idle standard-cell power | at most 15% of full load | 12.23% (4.377 of 35.778 mW, TT, activity of `+test=workload`) | release-2, `scripts/power_check.py` |
+| sign-off power at the workload | recorded | 71.2 mW with the SRAMs at 3 mW each (estimate) | release-2, `power` |
+| SLVT share | at most 32% of cells | 9.3% (5,366 of 57,512) | release-2, `scripts/check_vt_share.py` |
+| static IR drop | at most 2% per rail | 1.44% on VDD (10.1 mV), 1.29% on VSS (9.0 mV), at the buffer SRAMs (estimate) | release-2, `ir` |
+| DRC, LVS | no class beyond a stock block's | pass (deck on 47 of 234 windows; LVS traces metal to pins) | release-2, `drc`, `lvs` |
+| register correspondence | every register proved | 13,062 of 13,221 next states proved, 159 on random cycles, every output and macro input proved | release-2, `rtl` |
+| scan shift through every chain | every chain | 18 of 18 chains (816 to 817, 117 and 10 flops) | release-2, `scripts/scan_shift_sim.py` |
+| four-state reset | no unknown control output | passes | release-2, `scripts/reset_x_check.py` |
+| full sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS with the release bars | release-2 |
 
 ## Tools
 
@@ -105,12 +105,11 @@ sessions, and is created empty otherwise.
 
 ## Open items
 
-- Setup at SS in func: -3.96 ps on one path through the log counters, which
-  spread over the north-west of the core (see the picture). The
-  threshold-swap stage (`flow/scripts/eco_swap.tcl`) moves the cells on that
-  path one threshold down without touching a wire, and reads +13.6 ps in its
-  own session. The release run of it is recorded in
-  `runs/2026-12-24-release.rst`.
+- One uninterrupted `make signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout at the final commit, about four hours, has not been run.
+- The hand-off views of the release database were being built when this
+  was written; their first build from `eco-1` is in
+  `runs/2026-12-24-handoff.rst`.
 - The routed-database ECO routes every signal net again from its global
   route. A detailed route that kept the wires of the untouched nets stopped
   with DRT-1231 on an untouched pin (run eco-3), and its cause was not found.
