@@ -11,10 +11,10 @@ specification. This manual gives what the chip needs beyond that: the views,
 the outline and pins, the timing models and their limits, the supply
 connection and the test ports.
 
-Every figure here is read from the routed database of flow variant ``t2``
-(``6_final.odb``), from the sign-off run ``full_t2`` of that database, or from
-the hand-over views and their read-back built from both with ``make handoff``
-and ``make handoff-check`` (``FLOW_VARIANT=t2``).
+Every figure here is read from the final database of the release run
+``release-2`` (commit ``784a8ca``, run record "Release build and sign-off
+runs"), from its sign-off run, or from the hand-over views and their
+read-back built from both with ``make handoff`` and ``make handoff-check``.
 
 Views
 =====
@@ -119,7 +119,7 @@ reference arrival below. An input is therefore valid in time when it arrives
 at the pin by the period less the budget less the setup uncertainty, counted
 from the clock's arrival at the pin plus the reference arrival.
 
-.. list-table:: Reference arrivals, early and late, after the clock pin (``make handoff-check``, ``t2``)
+.. list-table:: Reference arrivals, early and late, after the clock pin (``make handoff-check``, ``release-2``)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -127,14 +127,14 @@ from the clock's arrival at the pin plus the reference arrival.
      - SS
      - FF
    * - ``core_clk``
-     - 232.1, 271.1 ps
-     - 156.8, 182.2 ps
+     - 232.2, 272.6 ps
+     - 157.1, 182.2 ps
    * - ``ring_clk``
-     - 48.4, 59.3 ps
-     - 34.4, 41.6 ps
+     - 49.0, 59.9 ps
+     - 34.9, 42.3 ps
    * - ``ref_clk``
-     - 43.2, 50.2 ps
-     - 32.7, 38.0 ps
+     - 43.8, 50.9 ps
+     - 33.2, 38.5 ps
 
 Each is the arrival at the register nearest the mean at that corner, without
 a driver on the clock pin.
@@ -162,7 +162,7 @@ the model disagree on a pin, or when an arc is missing. Both sides are timed
 without port drivers. At TT the model is read and its arcs are checked, with
 no comparison.
 
-.. list-table:: Worst port slack in ps, model against block (``make handoff-check``, ``t2``)
+.. list-table:: Worst port slack in ps, model against block (``make handoff-check``, run ``release-2``)
    :header-rows: 1
    :widths: 20 10 14 14 14 14 14
 
@@ -175,182 +175,182 @@ no comparison.
      - largest difference
    * - ``host_in``
      - setup
-     - 48.1
-     - 48.1
-     - 263.0
-     - 263.0
+     - 94.2
+     - 94.2
+     - 296.6
+     - 296.6
      - 0.0
    * - ``host_in``
      - hold
-     - 22.1
-     - 22.1
-     - 1.1
-     - 1.1
+     - 17.3
+     - 17.3
+     - -0.2
+     - -0.2
      - 0.0
    * - ``host_out``
      - setup
-     - 213.3
-     - 174.8
-     - 397.8
-     - 373.0
-     - 38.5
+     - 258.8
+     - 224.6
+     - 406.8
+     - 391.4
+     - 34.2
    * - ``host_out``
      - hold
-     - 114.6
-     - 95.8
-     - 54.0
-     - 39.2
-     - 18.8
-   * - ``dram_in``
-     - setup
-     - 57.7
-     - 57.7
-     - 259.8
-     - 259.8
-     - 0.0
-   * - ``dram_in``
-     - hold
-     - 9.5
-     - 9.5
-     - 2.7
-     - 2.7
-     - 0.0
-   * - ``dram_out``
-     - setup
-     - 167.0
-     - 130.0
-     - 330.2
-     - 306.7
-     - 37.0
-   * - ``dram_out``
-     - hold
+     - 123.7
      - 105.4
-     - 86.9
-     - 46.0
-     - 30.7
-     - 18.5
+     - 62.0
+     - 48.4
+     - 18.3
+   * - ``dram_in``
+     - setup
+     - 62.5
+     - 62.5
+     - 241.2
+     - 241.2
+     - 0.0
+   * - ``dram_in``
+     - hold
+     - 20.0
+     - 20.0
+     - 6.0
+     - 6.0
+     - 0.0
+   * - ``dram_out``
+     - setup
+     - 97.2
+     - 57.3
+     - 295.9
+     - 271.4
+     - 39.9
+   * - ``dram_out``
+     - hold
+     - 104.2
+     - 84.4
+     - 44.9
+     - 30.3
+     - 19.8
    * - ``ring_in``
      - setup
-     - 5369.1
-     - 5369.1
-     - 5650.9
-     - 5650.9
+     - 5467.8
+     - 5467.8
+     - 5705.9
+     - 5705.9
      - 0.0
    * - ``ring_in``
      - hold
-     - 18.0
-     - 18.0
-     - 5.4
-     - 5.4
+     - 19.3
+     - 19.3
+     - 4.5
+     - 4.5
      - 0.0
    * - ``ring_out``
      - setup
-     - 5780.5
-     - 5770.8
-     - 5882.1
-     - 5875.5
-     - 9.7
+     - 5785.1
+     - 5775.2
+     - 5883.1
+     - 5876.8
+     - 9.9
    * - ``ring_out``
      - hold
      - 119.6
-     - 119.2
-     - 55.8
-     - 53.9
-     - 1.9
-   * - ``core_scan_in``
-     - setup
-     - 437.8
-     - 437.8
-     - 535.3
-     - 535.3
-     - 0.0
-   * - ``core_scan_in``
-     - hold
-     - -6.6
-     - -6.6
-     - 7.2
-     - 7.2
-     - 0.0
-   * - ``core_scan_out``
-     - setup
-     - 373.6
-     - 339.7
-     - 503.7
-     - 484.1
-     - 33.9
-   * - ``core_scan_out``
-     - hold
-     - 136.6
-     - 112.5
-     - 59.5
-     - 42.1
-     - 24.1
-   * - ``ring_scan_in``
-     - setup
-     - 5882.9
-     - 5882.9
-     - 5907.7
-     - 5907.7
-     - 0.0
-   * - ``ring_scan_in``
-     - hold
-     - 9.6
-     - 9.6
-     - 15.3
-     - 15.3
-     - 0.0
-   * - ``ring_scan_out``
-     - setup
-     - 5742.9
-     - 5734.8
-     - 5850.8
-     - 5846.9
-     - 8.1
-   * - ``ring_scan_out``
-     - hold
-     - 186.3
-     - 185.1
-     - 94.6
-     - 90.7
+     - 118.4
+     - 54.9
+     - 51.0
      - 3.9
+   * - ``core_scan_in``
+     - setup
+     - 384.0
+     - 384.0
+     - 523.4
+     - 523.4
+     - 0.0
+   * - ``core_scan_in``
+     - hold
+     - 42.3
+     - 42.3
+     - 12.5
+     - 12.5
+     - 0.0
+   * - ``core_scan_out``
+     - setup
+     - 300.0
+     - 259.9
+     - 461.8
+     - 437.0
+     - 40.1
+   * - ``core_scan_out``
+     - hold
+     - 157.6
+     - 137.6
+     - 70.0
+     - 55.8
+     - 20.0
+   * - ``ring_scan_in``
+     - setup
+     - 5780.0
+     - 5780.0
+     - 5856.5
+     - 5856.5
+     - 0.0
+   * - ``ring_scan_in``
+     - hold
+     - 108.0
+     - 108.0
+     - 62.4
+     - 62.4
+     - 0.0
+   * - ``ring_scan_out``
+     - setup
+     - 5649.7
+     - 5639.0
+     - 5801.0
+     - 5793.9
+     - 10.7
+   * - ``ring_scan_out``
+     - hold
+     - 267.9
+     - 269.6
+     - 137.2
+     - 136.5
+     - 1.7
    * - ``ref_scan_in``
      - setup
-     - 35910.0
-     - 35910.0
-     - 35929.5
-     - 35929.5
+     - 35833.0
+     - 35833.0
+     - 35904.0
+     - 35904.0
      - 0.0
    * - ``ref_scan_in``
      - hold
-     - -1.8
-     - -1.8
-     - 0.1
-     - 0.1
+     - 52.7
+     - 52.7
+     - 23.2
+     - 23.2
      - 0.0
    * - ``ref_scan_out``
      - setup
-     - 35764.8
-     - 35762.7
-     - 35855.4
-     - 35855.4
-     - 2.1
+     - 35684.6
+     - 35677.7
+     - 35819.1
+     - 35814.0
+     - 6.9
    * - ``ref_scan_out``
      - hold
-     - 165.0
-     - 162.7
-     - 91.3
-     - 85.9
-     - 5.4
+     - 236.6
+     - 238.5
+     - 122.1
+     - 121.3
+     - 1.9
    * - ``resets_in``
      - setup
-     - 547.6
-     - 604.4
-     - 720.6
-     - 759.8
-     - 56.8
+     - 492.5
+     - 553.2
+     - 692.3
+     - 734.3
+     - 60.7
 
 At the inputs the model gives the block's own slack. At the outputs it is
-pessimistic by up to 38 ps for setup and 24 ps for hold, because
+pessimistic by up to 40 ps for setup and 20 ps for hold, because
 flat timing credits the clock path that the launching register shares with
 the reference register, and a model has no such path. A miss at an output
 within that amount is to be judged by flat timing with the block's netlist
@@ -358,12 +358,12 @@ and parasitics. The resets are bounded to one ``core_clk`` cycle in the
 block's constraints, which the model cannot express, so their row is given
 for reference only.
 
-Note that the block's own hold slack of ``scan_in[0]`` to ``scan_in[15]``
-and of ``scan_in[17]`` is negative at SS without port drivers
-(``core_scan_in`` and ``ref_scan_in`` above). Sign-off
-times those inputs in ``func`` with the drivers of the specification, at 0 ps
-of minimum external delay. The chip must give them the hold that the models
-require.
+Note that the hold slack of the host inputs at FF is -0.2 ps on both sides
+without port drivers (``host_in`` above). Sign-off times the host inputs with
+the specification's driver and 0 ps of minimum external delay, and their
+hold is then met (hold at FF +4.0 ps over the whole block). The chip must
+give the host inputs at least the hold that the FF model requires, which an
+abutting transaction layer's output register does.
 
 DRAM controller
 ===============
@@ -391,7 +391,7 @@ In functional operation the chip ties ``scan_en`` and ``test_mode`` to 0. In
 stitched after placement, so their flops follow placement and their lengths
 are read from the database.
 
-.. list-table:: Scan chains of ``t2``, traced through the database
+.. list-table:: Scan chains of ``release-2``, shifted by ``scripts/scan_shift_sim.py``
    :header-rows: 1
    :widths: 20 16 16 48
 
@@ -399,11 +399,11 @@ are read from the database.
      - Clock
      - Flops
      - Inversion from ``scan_in`` to ``scan_out``
-   * - 0, 4, 8, 12
+   * - 3, 7, 11, 15
      - ``core_clk``
-     - 815 each
+     - 817 each
      - inverted
-   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
+   * - 0 to 2, 4 to 6, 8 to 10, 12 to 14
      - ``core_clk``
      - 816 each
      - none
@@ -419,7 +419,7 @@ are read from the database.
 Every scan flop is an ``SDFHx1``, whose only output is ``QN``, so each flop
 inverts the chain and a chain of odd length inverts the pattern. No chain has
 a lockup latch, because every chain stays on one clock. A full load of the
-core chains takes 816 shift cycles.
+core chains takes 817 shift cycles.
 
 Supply
 ======
@@ -452,15 +452,14 @@ the chip grid's bumps as ideal sources 40 um apart along every third M9 strap
 of each net (``VSS`` at x = 6.16 + 21.6k um, ``VDD`` at x = 16.96 + 21.6k um,
 y = 25, 65, 105 and 145 um), 20 points on ``VDD`` and 24 on ``VSS``
 (``[power]`` in ``signoff/northing_ecc.toml``). A ``VDD`` M8 strap lies under
-every row of feed points. With that feed the sign-off analysis of the ``t2``
-database with this grid rebuilt gave 1.44% on ``VDD`` and 1.29% on ``VSS``
-against 2% (run record "Power grid"). A routed layout with this grid has not
-yet been judged. A chip feed sparser than 40 um would add to the drop. The
-specification counts 3 mW for each of the ten SRAMs. Sign-off's power
-analysis of ``full_t2`` gave 71.5 mW for the whole block at TT in the
-full-load window of the testbench, of which 50.8 mW in the SRAMs, and the
-drop analysis uses that figure. It is an estimate, because the SRAMs' power
-comes from their typical-only model.
+every row of feed points. With that feed the sign-off analysis of
+``release-2`` gave 1.44% on ``VDD`` (10.1 mV) and 1.29% on ``VSS`` (9.0 mV)
+against 2%, both at the buffer SRAMs. A chip feed sparser than 40 um would
+add to the drop. The specification counts 3 mW for each of the ten SRAMs.
+Sign-off's power analysis of ``release-2`` gave 71.2 mW for the whole block
+at TT in the full-load window of the testbench, and the drop analysis uses
+that workload. It is an estimate, because the SRAMs' power comes from their
+typical-only model.
 
 Typical-only SRAM model
 =======================
