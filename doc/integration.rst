@@ -362,8 +362,7 @@ Note that the hold slack of the host inputs at FF is -0.2 ps on both sides
 without port drivers (``host_in`` above). Sign-off times the host inputs with
 the specification's driver and 0 ps of minimum external delay, and their
 hold is then met (hold at FF +4.0 ps over the whole block). The chip must
-give the host inputs at least the hold that the FF model requires, which an
-abutting transaction layer's output register does.
+give the host inputs at least the hold that the FF model requires.
 
 DRAM controller
 ===============

@@ -325,3 +325,53 @@ Idle standard-cell power is 12.23% of full load, against 15%. The SRAMs'
 own Liberty gives 50.1 mW at full load and 1.3 mW idle; those figures are
 not used. The FIFO head's leaf gate stays enabled when idle, and costs part
 of the idle clock power.
+
+Hand-off views
+--------------
+
+``make -j3 handoff`` and ``make handoff-check`` ran after release-2 in the
+same checkout, from its final database and the sign-off parasitics, and both
+exited 0 (22:57 and 22:59 UTC). They built the GDS, the abstract LEF, a
+Liberty model for SS, TT and FF, the netlist, the SPEF of each corner and
+the SDC of each mode, and read the LEF and every model back in a wrapper.
+Worst port slack, model less block, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - every input group (host, DRAM, ring, scan)
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - ``host_out``
+     - -34.2
+     - -18.3
+     - -15.4
+     - -13.6
+   * - ``dram_out``
+     - -39.9
+     - -19.8
+     - -24.5
+     - -14.6
+   * - ``core_scan_out``
+     - -40.1
+     - -20.0
+     - -24.8
+     - -14.2
+   * - ring and ref outputs
+     - -6.9 to -10.7
+     - -1.2 to +1.9
+     - -5.1 to -7.1
+     - -0.7 to -3.9
+
+As in the first build, the models are exact at the inputs and pessimistic at
+the outputs by up to 40 ps. Without port drivers the host inputs read
+-0.2 ps of hold at FF on both sides, while sign-off, with the
+specification's driver, meets hold at FF (+4.0 ps). The Liberty models have
+no pg_pin groups.

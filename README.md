@@ -81,7 +81,7 @@ Python 3 with pytest, and rumur for `make model`.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make swap`, `make final` | the flow by stage into `build/flow`; a stage reruns only when the content of its inputs changes |
 | `make signoff SIGNOFF_FLAGS=--release`, `make signoff-run SIGNOFF_FLAGS=--record` | the release run, and a run that writes `runs/signoff.csv`; the command takes the two flags only in separate runs |
 | `make early`, `make check-placement`, `make vt-share`, `make reset-check` | the checks that CI runs on the placed database and the netlist |
-| `make handoff`, `make handoff-check` | the hand-off views of the final database (GDS, abstract LEF, a Liberty model for each corner, netlist, SPEF, SDC for each mode) into `build/handoff/`, and their read-back against the block's own port timing |
+| `make handoff`, `make handoff-check` | the hand-off views of the final database (GDS, abstract LEF, a Liberty model for each corner, netlist, SPEF, SDC for each mode) into `build/handoff/`, and their read-back against the block's own port timing; built from release-2 (`runs/2026-12-24-release.rst`) |
 
 The flow runs on four threads up to the clock tree and eight for routing
 (`FLOW_CORES`, `ROUTE_CORES`); results repeat exactly only at these counts.
@@ -107,9 +107,9 @@ sessions, and is created empty otherwise.
 
 - One uninterrupted `make signoff SIGNOFF_FLAGS=--release` from a clean
   checkout at the final commit, about four hours, has not been run.
-- The hand-off views of the release database were being built when this
-  was written; their first build from `eco-1` is in
-  `runs/2026-12-24-handoff.rst`.
+- Without port drivers the host inputs read -0.2 ps of hold at FF in the
+  hand-off read-back; sign-off, with the specification's driver, meets it
+  (integration notes, Port budgets and timing models).
 - The routed-database ECO routes every signal net again from its global
   route. A detailed route that kept the wires of the untouched nets stopped
   with DRT-1231 on an untouched pin (run eco-3), and its cause was not found.
