@@ -89,11 +89,27 @@ database of ``t2`` and without the router:
   re-encodes the wires it reads (``orderWires``), and the router then found
   zero-length segments (``Error2: bp.y() >= ep.y()``) and broken nets.
 
-The round had extracted in the session that later routed. The ECO stage now
-extracts in a session of its own (``flow/scripts/eco_extract.tcl``), which
-writes only a SPEF, and the repair session reads it for both corners. The
-crash itself was not rerun: the router needs about 25 GB, and the machine
-ran one router at a time.
+The round had extracted in the session that later routed. The smallest case
+that shows the crash is three commands on the unchanged ``eco-1`` database,
+with no repair at all::
+
+   load_design 5_route_pre_eco.odb 5_route.sdc
+   extract_parasitics -ext_model_file $::env(RCX_RULES)
+   detailed_route
+
+It printed the same first marker as the second round, at the same point,
+then 2,103 ``checkConnectivity break`` messages, and stopped with a
+segmentation fault in its first pass after about 25 minutes::
+
+   Error2: bp.y() >= ep.y()( 41625 163503 ) ( 41625 163503 )
+   Segmentation fault      /usr/local/bin/openroad -exit -no_init -threads 8 ... crash_min.tcl
+   make: *** [Makefile:839: run] Error 139
+
+The fault is the tool's (the extraction rewrites routed wires, a known open
+OpenROAD issue), and the flow avoids it: the ECO stage extracts in a session
+of its own (``flow/scripts/eco_extract.tcl``), which writes only a SPEF, and
+the repair session reads it for both corners. No sign-off item depends on
+it, so it is not a pending row.
 
 ECO on t4 (eco-3, stopped)
 --------------------------

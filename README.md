@@ -114,8 +114,10 @@ sessions, and is created empty otherwise.
   route. A detailed route that kept the wires of the untouched nets stopped
   with DRT-1231 on an untouched pin (run eco-3), and its cause was not found.
 - The crash of the second ECO round came from extraction in the routing
-  session, which rewrites the wires that it reads; extraction now runs in a
-  session of its own (`runs/2026-12-24-closure-2.rst`).
+  session, which rewrites the wires that it reads. Three commands on the
+  unchanged database (`load_design`, `extract_parasitics`, `detailed_route`)
+  reproduce it; extraction now runs in a session of its own
+  (`runs/2026-12-24-closure-2.rst`).
 - No unit has a fence. Soft blockages over the SRAM pin channels cost 350 ps
   of placed setup and were dropped (specification, Floorplan). The last
   setup path lies in the spread log counters, so a region for the log is the
