@@ -57,16 +57,45 @@ foreach {group ports} [handoff_groups] {
 set source [open $nominal]
 set lines [split [read $source] \n]
 close $source
+# supply pins and outline
+# The writer gives the cell's standard-cell area without a semicolon and no supply pins, so the
+# outline area, the two rails at the corner's voltage and each signal pin's rails are added here.
+set die [[ord::get_db_block] getDieArea]
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
+set outline [expr {double([$die dx]) * [$die dy] / $micron / $micron}]
+set rails {
+    pg_pin("VDD") {
+      voltage_name : VDD;
+      pg_type : primary_power;
+    }
+    pg_pin("VSS") {
+      voltage_name : VSS;
+      pg_type : primary_ground;
+    }}
 set raised 0
 set kept 0
 set pin ""
 set related ""
 set type ""
+set supplied 0
 set patched {}
 foreach line $lines {
-  if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin]} {
+  if {[regexp {^(\s*)nom_voltage\s*:\s*([0-9.]+)\s*;} $line -> indent voltage]} {
+    lappend patched $line "${indent}voltage_map (VDD, $voltage);" "${indent}voltage_map (VSS, 0.0);"
+    continue
+  } elseif {[regexp {^(\s*)area\s*:} $line -> indent]} {
+    lappend patched [format "%sarea : %.3f;" $indent $outline]
+    continue
+  } elseif {[regexp {^\s*is_macro_cell\s*:} $line]} {
+    lappend patched $line {*}[split [string trim $rails \n] \n]
+    continue
+  } elseif {[regexp {^(\s*)(pin|bus)\("?[^")]+"?\)\s*\{} $line -> indent]} {
+    lappend patched $line "$indent  related_power_pin : VDD;" "$indent  related_ground_pin : VSS;"
+    incr supplied
+    regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin
     set related ""
     set type ""
+    continue
   } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related]} {
   } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
   } elseif {[regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head value tail]
@@ -81,11 +110,26 @@ foreach line $lines {
   }
   lappend patched $line
 }
+puts "input checks: $raised raised to the derated margin, $kept kept, from [dict size $margins] port checks"
+puts "supply: VDD and VSS on $supplied pin and bus groups, outline area [format %.3f $outline] um2"
+set buses {}
+foreach port [get_ports *] {
+  if {[regexp {^(.*)\[[0-9]+\]$} [get_full_name $port] -> bus]} {
+    dict set buses $bus 1
+  }
+}
+set groups [expr {[llength [get_ports *]] + [dict size $buses]}]
+foreach {name count} [list voltage_map 2 pg_pin 2 related_power_pin $groups area 1] {
+  set found [llength [lsearch -all -regexp $patched "^\\s*${name}\\s*\[:(\]"]]
+  if {$found != $count} {
+    error "the model has $found $name entries, $count expected"
+  }
+}
+if {$raised + $kept < [dict size $margins]} {
+  error "the model has fewer input checks ([expr {$raised + $kept}] values) than the ports ([dict size $margins])"
+}
+
 set target [open $::env(HANDOFF_OUT) w]
 puts -nonewline $target [join $patched \n]
 close $target
 file delete $nominal
-puts "input checks: $raised raised to the derated margin, $kept kept, from [dict size $margins] port checks"
-if {$raised + $kept < [dict size $margins]} {
-  error "the model has fewer input checks ([expr {$raised + $kept}] values) than the ports ([dict size $margins])"
-}
