@@ -1061,7 +1061,9 @@ the pacing counter.
    * - ``+test=scrub``
      - walk and wrap, write-back only for corrected lines (fresh check
        symbols) and uncorrectable lines (poisoned), at most two reads
-       outstanding, re-enable restarts the walk
+       outstanding, re-enable restarts the walk, pass and cancel counts
+       held at 65,535 (one-line window, ``ref_clk`` at a quarter of
+       ``core_clk``)
      -
      - pass
    * - ``+test=random +seed=5``

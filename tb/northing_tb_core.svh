@@ -969,10 +969,10 @@
     prune_records();
   endtask
 
-  task automatic prune_records();
+  task automatic prune_records(input int age = 3000);
     int stale[$];
     foreach (scrub_records[id])
-      if (!record_unfinished(scrub_records[id]) && scrub_records[id].issue_cycle + 3000 < cycle)
+      if (!record_unfinished(scrub_records[id]) && scrub_records[id].issue_cycle + age < cycle)
         stale.push_back(id);
     foreach (stale[index])
       scrub_records.delete(stale[index]);

@@ -347,7 +347,7 @@
       REG_INTERVAL:            return {16'd0, mirror_interval};
       REG_POSITION_LO:         return position[31:0];
       REG_POSITION_HI:         return {30'd0, position[33:32]};
-      REG_SCRUB_STATUS:        return {16'(cancels), 16'(passes)};
+      REG_SCRUB_STATUS:        return {cancels > 65535 ? 16'hffff : 16'(cancels), passes > 65535 ? 16'hffff : 16'(passes)};
       REG_LOG_STATUS:          return {16'(log_dropped_model), 10'd0, 6'(log_entries.size())};
       REG_LOG_HEAD_LO:         return head[31:0];
       REG_LOG_HEAD_HI:         return {18'd0, head[45:32]};

@@ -1483,6 +1483,55 @@
     wait_cycles(20);
   endtask
 
+  // one-line window, so every read is a pass; with a host write to the line every third cycle
+  // every corrected read is also a dropped write-back
+  task automatic scrub_line_until(input logic [ADDR_BITS-1:0] line, input bit write_line, input int passes_target,
+                                  input int cancels_target);
+    int remaining;
+    longint limit;
+    remaining = passes_target - scrub_passes_model;
+    if (cancels_target - scrub_cancels_min > remaining)
+      remaining = cancels_target - scrub_cancels_min;
+    limit = cycle + 1000 + 6 * remaining;
+    scrub_on();
+    while (scrub_passes_model < passes_target || scrub_cancels_min < cancels_target) begin
+      @(core_sampled);
+      if (write_line && cycle % 3 == 0)
+        host_write(line, random_data());
+
+      // finished records are dropped as the run goes, the per-cycle checks walk all of them
+      if (cycle % 64 == 0)
+        prune_records(64);
+      if (cycle > limit) begin
+        fail($sformatf("scrub counts reached %0d passes and %0d cancels, not %0d and %0d, by cycle %0d",
+                       scrub_passes_model, scrub_cancels_min, passes_target, cancels_target, limit));
+        break;
+      end
+    end
+    scrub_off();
+    wait_quiet();
+  endtask
+
+  // SCRUB_STATUS with the scrubber stopped, both counts held at 16'hffff
+  task automatic check_scrub_status_saturated();
+    logic [31:0] value;
+    logic [15:0] passes;
+    logic [15:0] cancels_low;
+    logic [15:0] cancels_high;
+    passes = scrub_passes_model > 65535 ? 16'hffff : 16'(scrub_passes_model);
+    cancels_low = scrub_cancels_min > 65535 ? 16'hffff : 16'(scrub_cancels_min);
+    cancels_high = scrub_cancels_max > 65535 ? 16'hffff : 16'(scrub_cancels_max);
+    ring_check_reads = 1'b0;
+    reg_read(REG_SCRUB_STATUS, value);
+    ring_check_reads = 1'b1;
+    if (value[15:0] != passes || value[31:16] < cancels_low || value[31:16] > cancels_high)
+      fail($sformatf("SCRUB_STATUS reads %h after %0d passes and %0d to %0d cancels, expected passes %h and cancels %h to %h",
+                     value, scrub_passes_model, scrub_cancels_min, scrub_cancels_max, passes, cancels_low, cancels_high));
+    else
+      note($sformatf("SCRUB_STATUS %h after %0d passes and %0d to %0d cancels", value, scrub_passes_model,
+                     scrub_cancels_min, scrub_cancels_max));
+  endtask
+
   // patrol scrub
   task automatic test_scrub();
     logic [ADDR_BITS-1:0] base;
@@ -1494,6 +1543,7 @@
     logic [31:0] status_before;
     logic [31:0] status_after;
     int passes_target;
+    real ref_saved;
 
     // 24 lines: clean, corrected, uncorrectable, poisoned and poisoned on a failed device
     base = line_address(0, 1, 29'h3000);
@@ -1629,6 +1679,37 @@
     check_totals();
     note($sformatf("%0d scrub reads, %0d write-backs, cancels between %0d and %0d", scrub_issues, writeback_writes,
                    scrub_cancels_min, scrub_cancels_max));
+
+    // pass and cancel counts saturate at 16 bits
+    // ref_clk runs at a quarter of core_clk, the fastest allowed, to keep the 65,536 reads short
+    addr = line_address(0, 2, 29'h3500);
+    set_fault(addr, 5, FAULT_INVERT);
+    scrub_latency_min = 2;
+    scrub_latency_max = 2;
+    ref_saved = ref_period;
+    ref_period = 4.0 * core_period + 0.02;
+    scrub_configure(addr, addr, 0);
+    scrub_line_until(addr, 1'b1, 65300, 0);
+    check_scrub_status_saturated();
+
+    // the line read clean, so only the pass count moves
+    faults.delete(addr);
+    scrub_line_until(addr, 1'b0, 65540, 0);
+    if (scrub_cancels_max >= 65535)
+      fail("bench: the cancel count is at its limit before the clean passes");
+    check_scrub_status_saturated();
+
+    set_fault(addr, 5, FAULT_INVERT);
+    scrub_line_until(addr, 1'b1, 0, 65540);
+    check_scrub_status_saturated();
+    scrub_line_until(addr, 1'b1, 0, scrub_cancels_min + 100);
+    check_scrub_status_saturated();
+    ref_period = ref_saved;
+    clear_faults();
+    drain_log();
+    check_totals();
+    note($sformatf("saturation: %0d scrub reads, %0d passes, %0d cancels", scrub_issues, scrub_passes_model,
+                   scrub_cancels_min));
   endtask
 
   // everything at once
@@ -1723,6 +1804,7 @@
     case (test_name)
       "workload": watchdog_ns = 60000.0;
       "log":      watchdog_ns = 400000.0;
+      "scrub":    watchdog_ns = 400000.0;
       "phases":   watchdog_ns = 300000.0;
       default:    watchdog_ns = 200000.0;
     endcase

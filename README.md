@@ -125,6 +125,4 @@ sessions, and is created empty otherwise.
 - The sign-off drop analysis assigns each SRAM 5.25 mW from its Liberty and
   workload, against the specification's 3 mW; the grid was sized for the
   larger figure.
-- The scrubber's cancel and pass counts saturate at 65,535, which no bench run
-  reaches.
 - The Liberty models of the hand-off have no pg_pin groups.
