@@ -136,7 +136,9 @@ specification or the Northing-ECC interface specification.
        specification's Clock trunk and gating, the routed database of run
        ``route-7`` gives 262.6 to 326.9 ps and 64.3 ps of skew at SS in both
        modes, every region within 80 ps (run record "Closure, second
-       round").
+       round"). The final database of the release run ``release-3`` gives
+       263.2 to 326.7 ps and 63.5 ps, every region within 45.2 ps (run
+       record "Release run from a clean checkout").
    * - B4
      - ``RANKS`` moves the cell count by too little to reach 48,000 if the
        estimate is off. With two subchannels a rank is about 960 cells, 8%
@@ -183,9 +185,9 @@ specification or the Northing-ECC interface specification.
        asynchronous reset, which drive every synchronous reset and clock
        enable request, so both edges are timed.
      - ``+test=resets``, ``+test=phases``. Setup and hold of the reset
-       paths after the clock tree: the sign-off run ``record-1`` on the
-       release build met setup and hold on every reset path (its one miss
-       lies inside the log, run record "Release build and sign-off runs").
+       paths after the clock tree: the release sign-off run ``release-3``
+       met setup and hold on every reset path at SS, TT and FF (run record
+       "Release run from a clean checkout").
    * - F4
      - A host read overtakes an accepted write to the same line that has not
        yet left the engine.
@@ -204,9 +206,9 @@ specification or the Northing-ECC interface specification.
        arrival at the port registers, and the input hold buffers are counted
        in the area.
      - placed timing of ``place-3`` with ideal clocks meets setup on every
-       port path, and the sign-off run ``record-1`` on the release build met
-       every port budget with the routed tree at SS, TT and FF (run record
-       "Release build and sign-off runs").
+       port path, and the release sign-off run ``release-3`` met every port
+       budget with the routed tree at SS, TT and FF (run record "Release run
+       from a clean checkout").
    * - F6
      - The error counters merge the devices of the channel's two
        subchannels, so a failing device cannot be told from its neighbour.

@@ -12,8 +12,8 @@ the outline and pins, the timing models and their limits, the supply
 connection and the test ports.
 
 Every figure here is read from the final database of the release run
-``release-2`` (commit ``784a8ca``, run record "Release build and sign-off
-runs"), from its sign-off run, or from the hand-over views and their
+``release-3`` (commit ``11633cc``, run record "Release run from a clean
+checkout"), from its sign-off run, or from the hand-over views and their
 read-back built from both with ``make handoff`` and ``make handoff-check``.
 
 Views
@@ -119,7 +119,7 @@ reference arrival below. An input is therefore valid in time when it arrives
 at the pin by the period less the budget less the setup uncertainty, counted
 from the clock's arrival at the pin plus the reference arrival.
 
-.. list-table:: Reference arrivals, early and late, after the clock pin (``make handoff-check``, ``release-2``)
+.. list-table:: Reference arrivals, early and late, after the clock pin (``make handoff-check``, ``release-3``)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -145,7 +145,9 @@ the port drivers and port delays of the block's constraints. Each holds
 setup and hold arcs from every clocked input to its clock, clock-to-output
 arcs to every output, and the clock tree latency of each clock pin.
 ``scan_en`` and ``test_mode`` have no arcs, because they are held at 0 in
-``func``.
+``func``. Each model also has the supply pins ``VDD`` and ``VSS`` as
+``pg_pin`` groups at the corner's voltage (0.63, 0.70 and 0.77 V at SS, TT
+and FF), every signal pin related to both, and the outline area.
 
 The setup and hold arcs of the inputs already contain the block's derates
 (5% on cells and nets, 10% on the SRAMs), because a chip's derates do not
@@ -162,7 +164,7 @@ the model disagree on a pin, or when an arc is missing. Both sides are timed
 without port drivers. At TT the model is read and its arcs are checked, with
 no comparison.
 
-.. list-table:: Worst port slack in ps, model against block (``make handoff-check``, run ``release-2``)
+.. list-table:: Worst port slack in ps, model against block (``make handoff-check``, run ``release-3``)
    :header-rows: 1
    :widths: 20 10 14 14 14 14 14
 
@@ -390,7 +392,7 @@ In functional operation the chip ties ``scan_en`` and ``test_mode`` to 0. In
 stitched after placement, so their flops follow placement and their lengths
 are read from the database.
 
-.. list-table:: Scan chains of ``release-2``, shifted by ``scripts/scan_shift_sim.py``
+.. list-table:: Scan chains of ``release-3``, shifted by ``scripts/scan_shift_sim.py``
    :header-rows: 1
    :widths: 20 16 16 48
 
@@ -452,10 +454,10 @@ of each net (``VSS`` at x = 6.16 + 21.6k um, ``VDD`` at x = 16.96 + 21.6k um,
 y = 25, 65, 105 and 145 um), 20 points on ``VDD`` and 24 on ``VSS``
 (``[power]`` in ``signoff/northing_ecc.toml``). A ``VDD`` M8 strap lies under
 every row of feed points. With that feed the sign-off analysis of
-``release-2`` gave 1.44% on ``VDD`` (10.1 mV) and 1.29% on ``VSS`` (9.0 mV)
+``release-3`` gave 1.44% on ``VDD`` (10.1 mV) and 1.29% on ``VSS`` (9.0 mV)
 against 2%, both at the buffer SRAMs. A chip feed sparser than 40 um would
 add to the drop. The specification counts 3 mW for each of the ten SRAMs.
-Sign-off's power analysis of ``release-2`` gave 71.2 mW for the whole block
+Sign-off's power analysis of ``release-3`` gave 71.2 mW for the whole block
 at TT in the full-load window of the testbench, and the drop analysis uses
 that workload. It is an estimate, because the SRAMs' power comes from their
 typical-only model.

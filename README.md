@@ -11,19 +11,19 @@ OpenROAD-flow-scripts and the project's own Tcl and Python hooks.
 
 ![routed northing_ecc, cells coloured by unit](runs/release.png)
 
-Final database of the release run (`runs/release.png`, run `release-2`,
-commit `784a8ca`): write path red, read path blue, response buffer green,
+Final database of the release run (`runs/release.png`, run `release-3`,
+commit `11633cc`): write path red, read path blue, response buffer green,
 scrubber orange, log and counters purple, register ring node and register
 block teal and pink, clock trunk and tree yellow, repair and hold buffers
 grey, SRAMs dark grey.
 
-`signoff run signoff/northing_ecc.toml --release` gave **SIGNOFF PASS** for
-`northing_ecc` in func and shift at SS, TT and FF (run `release-2`, commit
-`784a8ca`), and the project's own checks passed on the same database. That
-run reused the flow stages that an earlier `make signoff` of the same
-checkout had built from an empty build folder, and its record came from a
-separate `--record` run; one uninterrupted run from a clean checkout at this
-commit has not been made (`runs/2026-12-24-release.rst`).
+Release 1.0 is signed off. One `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout at commit `11633cc`, with an empty build folder, ran every
+stage to GDS and gave **SIGNOFF PASS** for `northing_ecc` in func and shift
+at SS, TT and FF, and the project's own checks passed on the same database
+(run `release-3`, 3 h 22 min, `runs/2026-12-25-release-3.rst`). The
+hand-off views were built from that database and read back. The commits
+after `11633cc` change no flow input.
 
 ## RTL freeze
 
@@ -33,34 +33,33 @@ a report, a review or a failing test, named in its commit message.
 ## Targets and results
 
 Figures on the SRAMs rest on their typical-only Liberty and are estimates.
-Run `release-1` is the release build from an empty build folder (scripts of
-commit `30552e9`), `release-2` the swap stage, the final stage, the release
-sign-off run and the project's checks on it (commit `784a8ca`); both are in
-`runs/2026-12-24-release.rst`.
+Every figure comes from run `release-3` at commit `11633cc`
+(`runs/2026-12-25-release-3.rst`), from the sign-off report or from the
+project check named.
 
 | target | limit | result | run |
 |---|---|---|---|
-| throughput, each way | at least 64 GB/s | 64.0 GB/s | release-2, `bench` (`+test=workload`) |
-| read return to response, buffer empty | at most 6 cycles | 5 cycles | release-2, longest over all twelve bench runs |
-| line and branch coverage | 90% | 99.6% of lines, 99.6% of branches | release-2, `coverage` |
-| synthesized cells | about 48,000 (RANKS 4 to 12) | 48,960 at RANKS 7, every flop kept | release-2 (`synth_cells`) |
-| starting utilization | 54% | 54.08% | release-2, `scripts/check_placement.py` |
-| die area (outline goal) | 20,720 to 21,140 um2 | 20,921 um2 (122.796 x 170.370 um, core 118.476 x 166.050) | release-2, `goals` |
-| global-route overflow | none | 0 on M2 to M7 | release-1 |
-| router markers | none | 0 after the ECO's detailed route | release-1 (`5_4_eco.log`) |
-| setup at SS with OCV | met | func +13.6 ps, shift +472.7 ps; estimates through the SRAMs | release-2, `slack` |
-| hold at SS, TT and FF, both modes | met | +23.9, +12.7, +4.0 ps | release-2, `slack` |
-| slew, capacitance, port buffers | Liberty and SDC limits | 0 pins over (worst slew 268.4 ps against 320), every switching port buffered | release-2, `electrical` |
-| core_clk insertion delay and skew at SS, every flop and SRAM pin | 350 ps, 80 ps | 263.2 to 326.7 ps, 63.5 ps of skew, every region within 45.2 ps, func and shift | release-2, `scripts/trunk_report.py` |
-| idle standard-cell power | at most 15% of full load | 12.23% (4.377 of 35.778 mW, TT, activity of `+test=workload`) | release-2, `scripts/power_check.py` |
-| sign-off power at the workload | recorded | 71.2 mW with the SRAMs at 3 mW each (estimate) | release-2, `power` |
-| SLVT share | at most 32% of cells | 9.3% (5,366 of 57,512) | release-2, `scripts/check_vt_share.py` |
-| static IR drop | at most 2% per rail | 1.44% on VDD (10.1 mV), 1.29% on VSS (9.0 mV), at the buffer SRAMs (estimate) | release-2, `ir` |
-| DRC, LVS | no class beyond a stock block's | pass (deck on 47 of 234 windows; LVS traces metal to pins) | release-2, `drc`, `lvs` |
-| register correspondence | every register proved | 13,062 of 13,221 next states proved, 159 on random cycles, every output and macro input proved | release-2, `rtl` |
-| scan shift through every chain | every chain | 18 of 18 chains (816 to 817, 117 and 10 flops) | release-2, `scripts/scan_shift_sim.py` |
-| four-state reset | no unknown control output | passes | release-2, `scripts/reset_x_check.py` |
-| full sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS with the release bars | release-2 |
+| throughput, each way | at least 64 GB/s | 64.0 GB/s | release-3, `bench` (`+test=workload`) |
+| read return to response, buffer empty | at most 6 cycles | 5 cycles | release-3, longest over all twelve bench runs |
+| line and branch coverage | 90% | 99.6% of lines, 99.6% of branches | release-3, `coverage` |
+| synthesized cells | about 48,000 (RANKS 4 to 12) | 48,960 at RANKS 7, every flop kept | release-3 (`synth_cells`) |
+| starting utilization | 54% | 54.08% | release-3, `scripts/check_placement.py` |
+| die area (outline goal) | 20,720 to 21,140 um2 | 20,921 um2 (122.796 x 170.370 um, core 118.476 x 166.050) | release-3, `goals` |
+| global-route overflow | none | 0 on M2 to M7 | release-3 (`5_1_grt`) |
+| router markers | none | 0 after the ECO's detailed route | release-3 (`5_4_eco.log`) |
+| setup at SS with OCV | met | func +13.6 ps, shift +472.7 ps; estimates through the SRAMs | release-3, `slack` |
+| hold at SS, TT and FF, both modes | met | +23.9, +12.7, +4.0 ps | release-3, `slack` |
+| slew, capacitance, port buffers | Liberty and SDC limits | 0 pins over (worst slew 268.4 ps against 320), every switching port buffered | release-3, `electrical` |
+| core_clk insertion delay and skew at SS, every flop and SRAM pin | 350 ps, 80 ps | 263.2 to 326.7 ps, 63.5 ps of skew, every region within 45.2 ps, func and shift | release-3, `scripts/trunk_report.py` |
+| idle standard-cell power | at most 15% of full load | 12.23% (4.377 of 35.778 mW, TT, activity of `+test=workload`) | release-3, `scripts/power_check.py` |
+| sign-off power at the workload | recorded | 71.2 mW with the SRAMs at 3 mW each (estimate) | release-3, `power` |
+| SLVT share | at most 32% of cells | 9.3% (5,366 of 57,512) | release-3, `scripts/check_vt_share.py` |
+| static IR drop | at most 2% per rail | 1.44% on VDD (10.1 mV), 1.29% on VSS (9.0 mV), at the buffer SRAMs (estimate) | release-3, `ir` |
+| DRC, LVS | no class beyond a stock block's | pass (deck on 47 of 234 windows; LVS traces metal to pins) | release-3, `drc`, `lvs` |
+| register correspondence | every register proved | 13,062 of 13,221 next states proved, 159 on random cycles, every output and macro input proved | release-3, `rtl` |
+| scan shift through every chain | every chain | 18 of 18 chains (816 to 817, 117 and 10 flops) | release-3, `scripts/scan_shift_sim.py` |
+| four-state reset | no unknown control output | passes | release-3, `scripts/reset_x_check.py` |
+| full sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS with the release bars | release-3 |
 
 ## Tools
 
@@ -81,7 +80,7 @@ Python 3 with pytest, and rumur for `make model`.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make swap`, `make final` | the flow by stage into `build/flow`; a stage reruns only when the content of its inputs changes |
 | `make signoff SIGNOFF_FLAGS=--release`, `make signoff-run SIGNOFF_FLAGS=--record` | the release run, and a run that writes `runs/signoff.csv`; the command takes the two flags only in separate runs |
 | `make early`, `make check-placement`, `make vt-share`, `make reset-check` | the checks that CI runs on the placed database and the netlist |
-| `make handoff`, `make handoff-check` | the hand-off views of the final database (GDS, abstract LEF, a Liberty model for each corner, netlist, SPEF, SDC for each mode) into `build/handoff/`, and their read-back against the block's own port timing; built from release-2 (`runs/2026-12-24-release.rst`) |
+| `make handoff`, `make handoff-check` | the hand-off views of the final database (GDS, abstract LEF, a Liberty model for each corner, netlist, SPEF, SDC for each mode) into `build/handoff/`, and their read-back against the block's own port timing; built from release-3 (`runs/2026-12-25-release-3.rst`) |
 
 The flow runs on four threads up to the clock tree and eight for routing
 (`FLOW_CORES`, `ROUTE_CORES`); results repeat exactly only at these counts.
@@ -105,14 +104,14 @@ sessions, and is created empty otherwise.
 
 ## Open items
 
-- One uninterrupted `make signoff SIGNOFF_FLAGS=--release` from a clean
-  checkout at the final commit, about four hours, has not been run.
 - Without port drivers the host inputs read -0.2 ps of hold at FF in the
   hand-off read-back; sign-off, with the specification's driver, meets it
   (integration notes, Port budgets and timing models).
 - The routed-database ECO routes every signal net again from its global
   route. A detailed route that kept the wires of the untouched nets stopped
   with DRT-1231 on an untouched pin (run eco-3), and its cause was not found.
+  Destroying the wires of the nets that DRT-1231 names and routing again is
+  the next attempt.
 - The crash of the second ECO round came from extraction in the routing
   session, which rewrites the wires that it reads. Three commands on the
   unchanged database (`load_design`, `extract_parasitics`, `detailed_route`)
@@ -125,4 +124,3 @@ sessions, and is created empty otherwise.
 - The sign-off drop analysis assigns each SRAM 5.25 mW from its Liberty and
   workload, against the specification's 3 mW; the grid was sized for the
   larger figure.
-- The Liberty models of the hand-off have no pg_pin groups.
