@@ -160,8 +160,18 @@ Bench after the release
 Commit ``32652a4`` extends ``+test=scrub`` so that the scrubber's pass and
 cancel counts run past 65,535 and must hold at ``ffff``. ``make bench`` at
 that commit passed (17 of 17 items, 46 s). The release run's own ``bench``
-item ran the earlier test at ``11633cc``, so no sign-off run has yet
-included the new checks.
+item ran the earlier test at ``11633cc``.
+
+A second sign-off run on the release database (``release-3-head``), at
+commit ``898e8bf`` with its own output folder, ran from 04:06:51 to 04:26:18
+UTC and gave the same verdict with the new checks in the bench::
+
+   SIGNOFF PASS northing_ecc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal release-3's except the bench's simulation time (7.14 s)
+and the coverage, which rose from 99.6% to 100% of lines and branches.
+``.ci/run`` from a fresh clone of ``898e8bf`` with an empty ``HOME`` exited 0
+in 1,500 s.
 
 Open
 ----

@@ -25,3 +25,4 @@ release-1,2026-12-24,30552e9,detailed route ECO and final,-3.24,,-3.82,0,0,19673
 record-1,2026-12-24,30552e9,full sign-off on release-1,-3.96,-3.96,3.99,0,0,19673,48960,2026-12-24-release.rst,SIGNOFF FAIL: setup -3.96 ps at one log endpoint; rtl ir drc electrical pass (their old pending rows removed); IR 1.44%/1.29%
 release-2,2026-12-24,784a8ca,swap final and release sign-off,13.57,0,3.99,0,0,19673,48960,2026-12-24-release.rst,SIGNOFF PASS with --release; 8 threshold swaps on the one log path; own checks pass (trunk 326.7 ps / 63.5 ps SS; idle 12.23%)
 release-3,2026-12-25,11633cc,clean make signoff from an empty build folder,13.57,0,3.99,0,0,19673,48960,2026-12-25-release-3.rst,SIGNOFF PASS with --release in one uninterrupted make signoff (3 h 22 min); own checks pass; every sign-off figure equals release-2
+release-3-head,2026-12-25,898e8bf,sign-off of the release-3 database with the scrub saturation checks,13.57,0,3.99,0,0,19673,48960,2026-12-25-release-3.rst,SIGNOFF PASS with --release; coverage 100% of lines and branches; CI from a fresh clone exit 0 in 1500 s

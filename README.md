@@ -23,7 +23,9 @@ stage to GDS and gave **SIGNOFF PASS** for `northing_ecc` in func and shift
 at SS, TT and FF, and the project's own checks passed on the same database
 (run `release-3`, 3 h 22 min, `runs/2026-12-25-release-3.rst`). The
 hand-off views were built from that database and read back. The commits
-after `11633cc` change no flow input.
+after `11633cc` change no flow input. A sign-off run of the same database at
+commit `898e8bf`, with the scrub test that drives the scrubber's counts to
+their limit, gave SIGNOFF PASS as well (run `release-3-head`).
 
 ## RTL freeze
 
