@@ -39,6 +39,7 @@ function: design.json
 
 include flow/flow.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # placed database against the constraints, taps and the floorplan and scan targets
 early: place

@@ -395,7 +395,8 @@ Response classes
      - 0
      - corrected
      - ``CORRECTED_LINES``, device counter
-     - fewer than 16 entries and counter was 0
+     - fewer than 16 entries and counter was 0, and not a scrub line while
+       ``CONTROL[1]`` is set (release 1.1)
      - written back corrected, fresh check symbols
    * - uncorrectable
      - 10
@@ -414,7 +415,33 @@ Response classes
 
 "As read" is the data devices' symbols as received, including any signature
 symbols that fall on data devices. Host and scrub lines are counted and logged
-alike.
+alike, except for corrected scrub lines while ``CONTROL[1]`` is set.
+
+Scrub log mask
+--------------
+
+``CONTROL[1]`` was added in release 1.1. While it is set, a corrected scrub
+line is counted in ``CORRECTED_LINES`` and its device counter but is not
+stored in the log. It is not a dropped line either, so ``LOG_STATUS[31:16]``
+and the drop flag do not change. Uncorrectable scrub lines and every host line
+are logged by the rules above. Firmware sets the bit so that a patrol across a
+weak device does not fill the log and crowd out entries for host lines. Note
+that the device counter still counts each such line, so a later corrected host
+line on that device finds the counter nonzero and is not logged until the
+counter is cleared. With ``CONTROL[1]`` at 0 the engine behaves exactly as
+release 1.0.
+
+A line is judged by the value that ``CONTROL[1]`` holds in cycle 5 of its
+read path, counting its ``dram_rd_valid`` cycle as cycle 0. That is the cycle
+after R4, in which the log takes its decision and the line's counters are
+incremented. A write of ``CONTROL`` changes the bit at one core_clk edge after
+the ring_clk edge that accepts the request and before its reply is sent. A
+line whose cycle 5 ends before the request is accepted sees the old value, and
+a line whose cycle 5 begins after the reply is sent sees the new one. A line
+inside that window may see either value, but in return order: once one line
+sees the new value, every later line does. A line still in the read path when
+the bit changes therefore sees the new value. A write with bit 0 unchanged
+leaves the scrubber running.
 
 Patrol scrub
 ============
@@ -476,6 +503,12 @@ Outcomes where requests meet
    * - buffer SRAM read and write of one entry in one cycle
      - never happens, an entry is read at the earliest in the cycle after it
        is written, responses keep their order and data
+   * - ``CONTROL`` write that changes ``CONTROL[1]`` while a line is in the
+       read path or at its log decision (release 1.1)
+     - the line uses the value in cycle 5 of its read path, old before the
+       request is accepted, new after the reply is sent, either in between,
+       and no line sees the old value after an earlier line has seen the new
+       one
    * - log push and pop in one cycle
      - both happen, the push decision uses the count before the pop, so a
        line arriving at a full log is dropped
@@ -594,7 +627,7 @@ scrubber is off.
    * - 0x001
      - ``CONTROL``
      - RW
-     - [0] scrub enable
+     - [0] scrub enable, [1] scrub log mask (release 1.1)
    * - 0x002
      - ``SCRUB_START_LO``
      - RW

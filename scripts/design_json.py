@@ -1,13 +1,33 @@
 #!/usr/bin/env python3
-"""Writes design.json from the RTL file list below; rerun after adding a module."""
+"""Writes design.json from the RTL file list below; rerun after adding a module.
+
+With --source DIR, the RTL and testbench are taken from DIR (a patched copy below the project's
+root), and the file is written to --out.
+"""
+import argparse
 import json
+import os
 import pathlib
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
-packages = ["rtl/northing_ecc_pkg.sv", "rtl/northing_signature_pkg.sv"]
-modules = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "rtl").glob("*.sv")
-                 if str(path.relative_to(ROOT)) not in packages)
+parser = argparse.ArgumentParser()
+parser.add_argument("--source", default=".", help="folder holding rtl/ and tb/, relative to the project's root")
+parser.add_argument("--out", default="design.json")
+args = parser.parse_args()
+
+# build/ may be a link, so the path is not resolved
+PREFIX = pathlib.Path(os.path.normpath(args.source))
+SOURCE = ROOT / PREFIX
+
+
+def project_path(relative):
+    return str(PREFIX / relative)
+
+
+packages = [project_path("rtl/northing_ecc_pkg.sv"), project_path("rtl/northing_signature_pkg.sv")]
+modules = sorted(project_path(path.relative_to(SOURCE)) for path in (SOURCE / "rtl").glob("*.sv")
+                 if project_path(path.relative_to(SOURCE)) not in packages)
 
 design = {
     "top": "northing_ecc",
@@ -25,8 +45,8 @@ design = {
     ],
     "bench": {
         "top": "northing_ecc_tb",
-        "files": ["tb/northing_ecc_tb.sv"],
-        "inc": ["tb"],
+        "files": [project_path("tb/northing_ecc_tb.sv")],
+        "inc": [project_path("tb")],
         "data": ["tests/cases"],
         "seconds": 40,
         "plusargs": ["+test=workload"],
@@ -40,9 +60,9 @@ design = {
     "lineage": {"kind": "own", "documents": []},
 }
 
-bench_file = ROOT / "tb" / "plusargs.txt"
+bench_file = SOURCE / "tb" / "plusargs.txt"
 if bench_file.exists():
     design["bench"]["plusargs"] = [line.strip() for line in bench_file.read_text().splitlines()
                                    if line.strip() and not line.startswith("#")]
 
-(ROOT / "design.json").write_text(json.dumps(design, indent=2) + "\n")
+(ROOT / args.out).write_text(json.dumps(design, indent=2) + "\n")
