@@ -57,11 +57,13 @@ reset-check: synth
 # the continuous-integration run
 ci: model-python function early check-placement vt-share reset-check
 
-# Full sign-off from a clean checkout: the flow to GDS, the sign-off command, then the project's own checks
-# of the targets that the command does not measure. Every part runs, and the target fails at the end
-# if any of them failed.
+# Full sign-off from a clean checkout: the flow to GDS for release 1.0, the ECO of release 1.1 on
+# it, the sign-off command on both, then the project's own checks of the targets that the command
+# does not measure. Every part runs, and the target fails at the end if any of them failed.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_OUT = $(BUILD)/signoff/full
+ECO_FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+ECO_SIGNOFF_OUT = $(BUILD)/signoff/eco1
 # a release run passes --release, a run that updates runs/signoff.csv passes --record
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = \
@@ -71,20 +73,40 @@ OWN_CHECKS = \
 	"idle power|$(PYTHON) scripts/power_check.py --odb $(FINAL_ODB)" \
 	"scan shift|$(PYTHON) scripts/scan_shift_sim.py $(FINAL_ODB)" \
 	"four-state reset|$(PYTHON) scripts/reset_x_check.py --require-netlist"
+ECO_OWN_CHECKS = \
+	"ECO utilization and floorplan|$(PYTHON) scripts/check_placement.py $(ECO_FINAL_ODB) --floorplan $(FLOW_RESULTS)/2_floorplan.odb" \
+	"ECO SLVT share|$(PYTHON) scripts/check_vt_share.py $(ECO_FINAL_ODB)" \
+	"ECO clock trunk|$(PYTHON) scripts/trunk_report.py --odb $(ECO_FINAL_ODB) --spef-dir $(ECO_SIGNOFF_OUT)/parasitics --out $(BUILD)/trunk/eco1/trunk_report.txt" \
+	"ECO idle power|$(PYTHON) scripts/power_check.py --odb $(ECO_FINAL_ODB) --design $(ECO_DESIGN) --work $(BUILD)/power/eco1" \
+	"ECO scan shift|$(PYTHON) scripts/scan_shift_sim.py $(ECO_FINAL_ODB) --work $(BUILD)/checks/scan_shift_eco1" \
+	"ECO four-state reset|$(PYTHON) scripts/reset_x_check.py --require-netlist --design $(ECO_DESIGN) --netlist $(ECO_RESULTS)/6_final.v --work $(BUILD)/checks/reset_x_eco1"
 
-signoff: final
+signoff: final eco-final
 	@$(MAKE) --no-print-directory signoff-run; run=$$?; \
 	$(MAKE) --no-print-directory signoff-scripts; scripts=$$?; \
-	if [ $$run -ne 0 ] || [ $$scripts -ne 0 ]; then echo "signoff: failed (command $$run, own checks $$scripts)"; exit 1; fi
+	$(MAKE) --no-print-directory signoff-run-eco; eco_run=$$?; \
+	$(MAKE) --no-print-directory signoff-scripts-eco; eco_scripts=$$?; \
+	echo "signoff: command $$run, own checks $$scripts; ECO command $$eco_run, ECO own checks $$eco_scripts"; \
+	if [ $$run -ne 0 ] || [ $$scripts -ne 0 ] || [ $$eco_run -ne 0 ] || [ $$eco_scripts -ne 0 ]; then \
+	  echo "signoff: failed"; exit 1; fi
 
 signoff-run: design.json
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-signoff-scripts:
-	@failed=0; \
-	for entry in $(OWN_CHECKS); do \
-	  name=$${entry%%|*}; command=$${entry#*|}; \
+signoff-run-eco: eco-source
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# each entry is "name|command"; every command runs, and the target fails if one of them failed
+run-checks = failed=0; \
+	for entry in $(1); do \
+	  name=$${entry%%|*}; command=$${entry\#*|}; \
 	  echo "== $$name: $$command"; \
 	  if $$command; then echo "== $$name: pass"; else echo "== $$name: FAIL"; failed=1; fi; \
 	done; \
 	exit $$failed
+
+signoff-scripts:
+	@$(call run-checks,$(OWN_CHECKS))
+
+signoff-scripts-eco:
+	@$(call run-checks,$(ECO_OWN_CHECKS))

@@ -18,6 +18,7 @@ from reset_x_check import CLOCK_GATE_MODEL
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RESULTS = os.path.join(REPO, "build/flow/results/asap7/northing_ecc/base")
 WORK = os.path.join(REPO, "build/power")
+DESIGN = "design.json"
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 CELL_MODELS = os.path.join(FLOW_HOME, "platforms/asap7/verilog/stdcell")
 LIBERTY = os.path.join(FLOW_HOME, "platforms/asap7/lib/NLDM")
@@ -161,19 +162,27 @@ def sequential_models(netlist, folder):
     return path
 
 
+def design():
+    with open(os.path.join(REPO, DESIGN)) as handle:
+        return json.load(handle)
+
+
 def bench_sources():
-    with open(os.path.join(REPO, "design.json")) as handle:
-        files = json.load(handle)["files"]
+    files = design()["files"]
     packages = [os.path.join(REPO, name) for name in files if name.endswith("_pkg.sv")]
-    return packages + [os.path.join(REPO, "tb/northing_ecc_tb.sv")]
+    return packages + [os.path.join(REPO, name) for name in design()["bench"]["files"]]
+
+
+def include_folders():
+    folders = [os.path.join(REPO, name) for name in design()["bench"]["inc"]]
+    return folders + sorted({os.path.dirname(os.path.join(REPO, name)) for name in design()["files"]})
 
 
 def workload_plusargs():
-    with open(os.path.join(REPO, "tb/plusargs.txt")) as handle:
-        for line in handle:
-            if "+test=workload" in line.split():
-                return line.split()
-    raise Miss("tb/plusargs.txt has no +test=workload run")
+    for line in design()["bench"]["plusargs"]:
+        if "+test=workload" in line.split():
+            return line.split()
+    raise Miss("the bench has no +test=workload run")
 
 
 # simulation
@@ -193,11 +202,12 @@ def build_simulation(netlist, folder):
                "--trace", "--trace-underscore", "--trace-max-array", "0",
                "--x-initial", "unique", "--x-assign", "unique",
                "--Mdir", objects, "--top-module", "power_activity", "-o", "power_sim",
-               "-I" + os.path.join(REPO, "tb"), "-I" + os.path.join(REPO, "rtl")] + sources
+               ] + ["-I" + folder for folder in include_folders()] + sources
 
     # the compile takes minutes, so it is skipped when the sources are the same
     digest = hashlib.sha256(" ".join(command).encode())
-    for path in sources + glob.glob(os.path.join(REPO, "tb/*.svh")):
+    headers = [path for folder in include_folders() for path in glob.glob(os.path.join(folder, "*.svh"))]
+    for path in sources + headers:
         with open(path, "rb") as handle:
             digest.update(handle.read())
     stamp = os.path.join(folder, "build.sha256")
@@ -344,9 +354,11 @@ def main():
     parser.add_argument("--spef", help="parasitics, by default the database's own SPEF when it exists")
     parser.add_argument("--corner", default="typical", choices=sorted(CORNERS), help="Liberty corner")
     parser.add_argument("--work", default=WORK, help="scratch folder")
+    parser.add_argument("--design", default=DESIGN, help="design.json that names the bench and its sources")
     parser.add_argument("--self-test", action="store_true",
                         help="also require an idle window given full-load activity to fail")
     args = parser.parse_args()
+    globals()["DESIGN"] = args.design
 
     start = time.time()
     database = os.path.abspath(args.odb)

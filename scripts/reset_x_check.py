@@ -29,6 +29,7 @@ REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RESULTS = os.path.join(REPO, "build/flow/results/asap7/northing_ecc/base")
 WORK = os.path.join(REPO, "build/checks/reset_x")
 NETLISTS = ["1_synth.v", "1_2_yosys.v"]
+DESIGN = "design.json"
 
 CLOCKS = {"core_clk": 1.0, "ring_clk": 10.0, "ref_clk": 40.0}
 RESETS = {"core_rst_n": ("core_clk", 32), "ring_rst_n": ("ring_clk", 8), "ref_rst_n": ("ref_clk", 8)}
@@ -180,7 +181,7 @@ def run(label, sources, folder, defines=()):
 
 
 def rtl_sources(root, folder):
-    with open(os.path.join(REPO, "design.json")) as handle:
+    with open(os.path.join(REPO, DESIGN)) as handle:
         files = json.load(handle)["files"]
     model = os.path.join(folder, "ICGx2_ASAP7_75t_SL.v")
     os.makedirs(folder, exist_ok=True)
@@ -220,8 +221,10 @@ def main():
     parser.add_argument("--netlist", help="synthesized netlist, by default the flow's when it exists")
     parser.add_argument("--require-netlist", action="store_true", help="fail when there is no netlist")
     parser.add_argument("--work", default=WORK, help="scratch folder")
+    parser.add_argument("--design", default=DESIGN, help="design.json that names the RTL sources")
     parser.add_argument("--self-test", action="store_true", help="also require a reset removed in a copy to be found")
     args = parser.parse_args()
+    globals()["DESIGN"] = args.design
 
     if shutil.which("iverilog") is None or shutil.which("vvp") is None:
         print("MISS setup: iverilog or vvp not found")
@@ -229,7 +232,7 @@ def main():
     work = os.path.abspath(args.work)
     misses = []
     try:
-        print("rtl: design.json sources, macro models, behavioural ICGx2_ASAP7_75t_SL")
+        print(f"rtl: {DESIGN} sources, macro models, behavioural ICGx2_ASAP7_75t_SL")
         misses += run("rtl", rtl_sources(REPO, os.path.join(work, "rtl")), os.path.join(work, "rtl"))
 
         netlist = find_netlist(args.netlist)
