@@ -8,11 +8,12 @@ THREADS ?= 8
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: help model model-python model-murphi design bench mutants function ci early check-placement vt-share reset-check \
+.PHONY: help model model-python model-murphi design bench mutants function ci early check-placement \
+	check-placement-faults vt-share reset-check \
 	signoff signoff-run signoff-scripts
 
 help:
-	@echo "targets: model bench mutants synth floorplan place cts route final early check-placement reset-check ci signoff handoff handoff-check"
+	@echo "targets: model bench mutants synth floorplan place cts route final early check-placement check-placement-faults reset-check ci signoff handoff handoff-check"
 
 # design.json follows the RTL file list
 design: design.json
@@ -47,6 +48,10 @@ early: place
 
 check-placement: place
 	$(PYTHON) scripts/check_placement.py $(FLOW_RESULTS)/3_place.odb --floorplan $(FLOW_RESULTS)/2_floorplan.odb
+
+# the placement check on copies of the placed database with one fault planted in each
+check-placement-faults: place
+	$(PYTHON) tests/check_placement_faults.py --results $(FLOW_RESULTS) --scratch $(BUILD)/checks/placement_faults
 
 vt-share: place
 	$(PYTHON) scripts/check_vt_share.py $(FLOW_RESULTS)/3_place.odb

@@ -1122,12 +1122,25 @@ Project scripts
        minimum (core 32 cycles), on the RTL and the synthesized netlist
      - passes on both. A reset removed from a copy of the RTL is reported.
    * - ``scripts/check_placement.py``
-     - utilization, aspect ratio, macro placement and orientation,
-       keep-outs, pin sides and layers, routing layers and scan chains of
-       the placed database
-     - no misses on the ``place-4`` database. A copy with ``m2s_wr_valid``
-       moved to the east edge fails with two misses (pin side and pin
-       order).
+     - the floorplan and scan targets of a placed or final database and the
+       flow settings. Utilization is taken from the floorplan database
+       (standard cells and macros over the core, taps and fill not counted) and
+       must be 54% within one percentage point, and height over width 1.4
+       within 0.05. The macros are checked for count, site grid, edge margins,
+       pin channels and the buffer block, and rows and cells for the macros'
+       keep-outs. Every port must be on its edge and layers in the edge's
+       order, with ``core_clk`` within 10 um of the middle and ``s2m_rsp_``
+       starting within 10 um above the SRAM block. ``MAX_ROUTING_LAYER`` and
+       the database's layers must be M7. The 18 chains are traced through
+       buffers and inverters for their clock, members, balance within one flop
+       and scan enable. The utilization of the database given, higher after
+       repair and the clock tree, is printed and not judged.
+     - no misses on the ``release-3`` placed database (3 s) and on its final
+       database (5 s, 54.08% at the floorplan and 58.56% in the final
+       database). ``tests/check_placement_faults.py`` plants 24 faults in
+       copies of either database and of the flow settings, at least one for
+       each check, and each is reported on both (30 s and 72 s). A copy with
+       one scan flop added to chain 4 passes.
    * - ``scripts/trunk_report.py``
      - core_clk insertion delay from the pin and skew over every flop and
        SRAM clock pin of each region (write, read, buffer, scrubber, log,

@@ -82,6 +82,7 @@ Python 3 with pytest, and rumur for `make model`.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make swap`, `make final` | the flow by stage into `build/flow`; a stage reruns only when the content of its inputs changes |
 | `make signoff SIGNOFF_FLAGS=--release`, `make signoff-run SIGNOFF_FLAGS=--record` | the release run, and a run that writes `runs/signoff.csv`; the command takes the two flags only in separate runs |
 | `make early`, `make check-placement`, `make vt-share`, `make reset-check` | the checks that CI runs on the placed database and the netlist |
+| `make check-placement-faults` | the placement check on copies of the placed database and the flow settings, each with one fault planted; it fails if a fault goes unreported |
 | `make handoff`, `make handoff-check` | the hand-off views of the final database (GDS, abstract LEF, a Liberty model for each corner, netlist, SPEF, SDC for each mode) into `build/handoff/`, and their read-back against the block's own port timing; built from release-3 (`runs/2026-12-25-release-3.rst`) |
 
 The flow runs on four threads up to the clock tree and eight for routing
