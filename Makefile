@@ -59,8 +59,9 @@ vt-share: place
 reset-check: synth
 	$(PYTHON) scripts/reset_x_check.py --require-netlist
 
-# the continuous-integration run
-ci: model-python function early check-placement vt-share reset-check
+# the continuous-integration run, with bench, coverage and mutants of release 1.0 and of the
+# release 1.1 ECO
+ci: model-python function eco-function early check-placement check-placement-faults vt-share reset-check
 
 # Full sign-off from a clean checkout: the flow to GDS for release 1.0, the ECO of release 1.1 on
 # it, the sign-off command on both, then the project's own checks of the targets that the command

@@ -309,6 +309,7 @@ class ErrorLog:
         self.reset()
 
     def reset(self):
+        self.scrub_log_mask = False
         self.entries = []
         self.counters = {}
         self.dropped = 0
@@ -327,8 +328,11 @@ class ErrorLog:
     def step(self, line=None, pop=False, clear_dropped=False, counter_clear=None, total_clear=()):
         """One cycle: at most one decoded line (addr, decoded, scrub) and the register commands.
 
-        A clear and an increment of the same count in one cycle leave it at 1, and
-        the store decision uses the entry count before a pop of the same cycle.
+        A clear and an increment of the same count in one cycle leave it at 1, a
+        line finds its device counter after a clear of the same cycle, and the store
+        decision uses the entry count before a pop of the same cycle. With
+        scrub_log_mask set (CONTROL[1], release 1.1) a corrected scrub line is
+        counted but neither stored nor dropped.
         """
         line_class = None if line is None else line[1].line_class
         store = False
@@ -337,9 +341,11 @@ class ErrorLog:
 
         # log rule
         if line_class == CLASS_CORRECTED:
-            addr, decoded, _ = line
+            addr, decoded, scrub = line
             increment = self.counter_key(addr, decoded.device)
-            if self.counters.get(increment, 0) == 0:
+            cleared = counter_clear is not None and counter_clear == increment
+            unlogged = scrub and self.scrub_log_mask
+            if (cleared or self.counters.get(increment, 0) == 0) and not unlogged:
                 store = len(self.entries) < LOG_CORRECTED_LIMIT
                 drop = not store
         elif line_class == CLASS_UNCORRECTABLE:

@@ -94,9 +94,10 @@ def test_log_rules():
     log.step((99, decoded(model.CLASS_UNCORRECTABLE, 15, 2), False), pop=True)
     assert len(log.entries) == 31 and log.dropped == 10
 
-    # counter clear and increment in one cycle leave 1
+    # counter clear and increment in one cycle leave 1, and the line finds the counter zero
+    entries = len(log.entries)
     log.step((rank3 | 1, decoded(model.CLASS_CORRECTED, 4), False), counter_clear=(1, 3, 4))
-    assert log.counter(1, 3, 4) == 1
+    assert log.counter(1, 3, 4) == 1 and log.dropped == 11 and len(log.entries) == entries
 
     # a rank beyond RANKS is not counted and reads zero for the log rule
     small = model.ErrorLog(ranks=4)
@@ -108,6 +109,31 @@ def test_log_rules():
     log.step((7, decoded(model.CLASS_UNCORRECTABLE, 15, 2), False), clear_dropped=True,
              total_clear=(model.CLASS_UNCORRECTABLE,))
     assert log.totals[model.CLASS_UNCORRECTABLE] == 1 and log.dropped == 0
+
+
+def test_scrub_log_mask():
+    log = model.ErrorLog(ranks=8)
+    log.scrub_log_mask = True
+
+    # corrected scrub lines are counted, not stored and not dropped
+    for device in range(3):
+        log.step((device << 1, decoded(model.CLASS_CORRECTED, device), True))
+    assert log.entries == [] and log.dropped == 0 and not log.dropped_since_entry
+    assert log.totals[model.CLASS_CORRECTED] == 3 and log.counter(0, 0, 2) == 1
+
+    # host corrected lines and uncorrectable scrub lines are stored
+    log.step((1, decoded(model.CLASS_CORRECTED, 5), False))
+    log.step((8, decoded(model.CLASS_UNCORRECTABLE, 15, 2), True))
+    assert len(log.entries) == 2
+
+    # the device counter still counts a masked line, so a later host line there is not stored
+    log.step((0, decoded(model.CLASS_CORRECTED, 0), False))
+    assert len(log.entries) == 2 and log.counter(0, 0, 0) == 2
+
+    # with the mask cleared a scrub line is stored as in release 1.0
+    log.scrub_log_mask = False
+    log.step((1, decoded(model.CLASS_CORRECTED, 7), True))
+    assert len(log.entries) == 3
 
 
 def test_counter_saturates():
