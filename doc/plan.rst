@@ -432,6 +432,14 @@ the uncorrectable addresses that software needs to retire pages, and the
 counters hold the corrected totals. The log is the ``sram_32x46_2p`` used as a
 FIFO of 46-bit entries, with at most one push per cycle.
 
+Release 1.1 adds ``CONTROL[1]``, the scrub log mask. While it is set, a
+corrected scrub line is counted as before but is neither stored nor dropped,
+so a patrol across a weak device cannot fill the log. The mask is a register
+in ``u_regs`` beside ``CONTROL[0]`` and gates the store decision in ``u_log``
+in the cycle after R4. Uncorrectable scrub lines and host lines are judged as
+in release 1.0. The change was made as an ECO on the signed-off release 1.0
+layout, described in the ECO record of release 1.1.
+
 The counters are ``SUBCHANNELS`` (2) x ``RANKS`` x 10 devices, 16 bits,
 saturating, indexed by subchannel (``addr[0]``), rank (``addr[33:30]``) and
 device. A corrected line increments one counter. A line whose rank is not

@@ -68,7 +68,7 @@ eco-edit: final eco-source
 # to the list, and the next attempt routes its net again as well.
 ECO_ROUTE_ATTEMPTS = 4
 # results repeat exactly only at a fixed thread count
-ECO_ROUTE_CORES = 4
+ECO_ROUTE_CORES = 8
 ECO_REROUTE = $(ECO_RESULTS)/5_2_eco1_reroute_pins.txt
 ECO_ROUTE_INPUTS = build/stamps/eco1-edit eco/eco1_route.tcl
 

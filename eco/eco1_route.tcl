@@ -37,8 +37,11 @@ foreach net [$block getNets] {
 }
 puts "eco1: $unrouted nets without wires"
 
+# One pass of the router. On the unchanged release 1.0 wires its first pass already reads 554
+# markers, at tile edges all over the die, where sign-off's checker finds none; later passes
+# would rip up the nets beside them. Sign-off's own checker judges the result afresh.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1 -droute_end_iter 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

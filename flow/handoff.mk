@@ -13,8 +13,22 @@ HANDOFF_CORNERS = ss tt ff
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/northing_ecc,.gds .lef .v \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) _func.sdc _shift.sdc)
 
-.PHONY: handoff handoff-inputs handoff-check
-handoff: $(HANDOFF_VIEWS)
+# Release 1.1 is the ECO database (variant eco1, signed off into build/signoff/eco1); release
+# 1.0's views come from the base variant with make handoff-1.0.
+.PHONY: handoff handoff-check handoff-1.0 handoff-check-1.0 handoff-views handoff-inputs handoff-read-back
+handoff:
+	@$(MAKE) --no-print-directory handoff-views FLOW_VARIANT=eco1 HANDOFF_SPEF=build/signoff/eco1/parasitics
+
+handoff-check:
+	@$(MAKE) --no-print-directory handoff-read-back FLOW_VARIANT=eco1 HANDOFF_SPEF=build/signoff/eco1/parasitics
+
+handoff-1.0:
+	@$(MAKE) --no-print-directory handoff-views FLOW_VARIANT=base HANDOFF_SPEF=build/signoff/full/parasitics
+
+handoff-check-1.0:
+	@$(MAKE) --no-print-directory handoff-read-back FLOW_VARIANT=base HANDOFF_SPEF=build/signoff/full/parasitics
+
+handoff-views: $(HANDOFF_VIEWS)
 	@echo "handoff: views of $(FLOW_VARIANT) in $(HANDOFF)"
 
 # The parasitics must be those of this database: sign-off extracts them from its own copy of it.
@@ -106,7 +120,7 @@ $(HANDOFF)/northing_ecc_%.sdc: $(HANDOFF_DB) $(addprefix $(HANDOFF_SPEF)/,SS.spe
 # arcs are checked, without a comparison.
 HANDOFF_CHECK = $(HANDOFF)/check
 
-handoff-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/ports_$(corner).txt)
+handoff-read-back: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/ports_$(corner).txt)
 	@cat $^
 
 $(eval $(call HANDOFF_CORNER,ss,SS,$$(HANDOFF_CHECK)/block_ss.tsv))
