@@ -435,11 +435,11 @@ A line is judged by the value that ``CONTROL[1]`` holds in cycle 5 of its
 read path, counting its ``dram_rd_valid`` cycle as cycle 0. That is the cycle
 after R4, in which the log takes its decision and the line's counters are
 incremented. A write of ``CONTROL`` changes the bit at one core_clk edge after
-the ring_clk edge that accepts the request and before its reply is sent. A
-line whose cycle 5 ends before the request is accepted sees the old value, and
-a line whose cycle 5 begins after the reply is sent sees the new one. A line
-inside that window may see either value, but in return order: once one line
-sees the new value, every later line does. A line still in the read path when
+the ring_clk edge that accepts the request and before the ring_clk edge that
+registers its reply on ``ring_out_``. A line whose cycle 5 begins before the
+accepting edge sees the old value, and a line whose cycle 5 begins after the
+reply edge sees the new one. A line between the two may see either value, but
+in return order: once one line sees the new value, every later line does. A line still in the read path when
 the bit changes therefore sees the new value. A write with bit 0 unchanged
 leaves the scrubber running.
 
@@ -505,10 +505,10 @@ Outcomes where requests meet
        is written, responses keep their order and data
    * - ``CONTROL`` write that changes ``CONTROL[1]`` while a line is in the
        read path or at its log decision (release 1.1)
-     - the line uses the value in cycle 5 of its read path, old before the
-       request is accepted, new after the reply is sent, either in between,
-       and no line sees the old value after an earlier line has seen the new
-       one
+     - the line uses the value in cycle 5 of its read path, old when that
+       cycle begins before the request is accepted, new when it begins after
+       the reply edge, either in between, and no line sees the old value
+       after an earlier line has seen the new one
    * - log push and pop in one cycle
      - both happen, the push decision uses the count before the pop, so a
        line arriving at a full log is dropped

@@ -109,16 +109,30 @@ eco-extract: eco-route
 	  $(STAGE) stamp eco1-extract $(ECO_EXTRACT_INPUTS); \
 	fi
 
+# threshold swaps on the changed paths that miss setup or slew; the wires stay as routed
+ECO_REPAIR_INPUTS = build/stamps/eco1-extract eco/eco1_repair.tcl
+
+.PHONY: eco-repair
+eco-repair: eco-extract
+	@if $(STAGE) fresh eco1-repair $(ECO_REPAIR_INPUTS) && [ -f $(ECO_RESULTS)/5_3_eco1_repair.odb ]; then \
+	  echo "eco-repair: inputs unchanged"; \
+	else \
+	  rm -f $(ECO_RESULTS)/5_3_eco1_repair.odb $(ECO_RESULTS)/6_* && \
+	  $(ECO_FLOW_MAKE) RUN_SCRIPT=$(CURDIR)/eco/eco1_repair.tcl RUN_LOG_NAME_STEM=5_3_eco1_repair \
+	    ECO_INPUT=5_2_eco1_route ECO_INPUT_SDC=5_2_eco1_route.sdc ECO_OUTPUT=5_3_eco1_repair run && \
+	  $(STAGE) stamp eco1-repair $(ECO_REPAIR_INPUTS); \
+	fi
+
 # fill, final report and GDS of the ECO database, as the release 1.0 flow's finish
-ECO_FINAL_INPUTS = build/stamps/eco1-extract flow/config.mk flow/scripts/pre_final_report.tcl
+ECO_FINAL_INPUTS = build/stamps/eco1-repair flow/config.mk flow/scripts/pre_final_report.tcl
 
 .PHONY: eco-final
-eco-final: eco-extract eco-synth
+eco-final: eco-repair eco-synth
 	@if $(STAGE) fresh eco1-final $(ECO_FINAL_INPUTS) && [ -f $(ECO_RESULTS)/6_final.gds ]; then \
 	  echo "eco-final: inputs unchanged"; \
 	else \
 	  rm -f $(ECO_RESULTS)/6_* && \
-	  cp $(ECO_RESULTS)/5_2_eco1_route.odb $(ECO_RESULTS)/5_route.odb && \
+	  cp $(ECO_RESULTS)/5_3_eco1_repair.odb $(ECO_RESULTS)/5_route.odb && \
 	  cp $(ECO_RESULTS)/5_2_eco1_route.sdc $(ECO_RESULTS)/5_route.sdc && \
 	  $(ECO_FLOW_MAKE) NUM_CORES=$(ROUTE_CORES) do-finish && \
 	  $(ECO_FLOW_MAKE) NUM_CORES=$(ROUTE_CORES) do-gds && \

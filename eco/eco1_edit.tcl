@@ -156,7 +156,7 @@ $chain_next connect $mask_n
 set mask_flop [new_cell {u_regs.scrub_log_mask$_SDFFE_PP0P_} SDFHx1_ASAP7_75t_R [list \
   CLK [pin_net $control CLK] SE [pin_net $control SE] SI $control_n D $mask_next QN $mask_n]]
 set mask_inverter [new_cell eco1_scrub_log_mask_inv INVx2_ASAP7_75t_R [list A $mask_n Y $mask]]
-set mask_load [new_cell eco1_scrub_log_mask_load NAND2x1_ASAP7_75t_R [list \
+set mask_load [new_cell eco1_scrub_log_mask_load NAND2x2_ASAP7_75t_R [list \
   A $write_data_n B $control_write Y $mask_load_n]]
 set mask_hold [new_cell eco1_scrub_log_mask_next OA211x2_ASAP7_75t_R [list \
   A1 $mask A2 $control_write B $mask_load_n C $core_reset_n Y $mask_next]]
@@ -181,8 +181,11 @@ set store_mask [new_cell eco1_log_scrub_mask AO31x2_ASAP7_75t_R [list \
 
 set new_cells [list $mask_flop $mask_inverter $mask_load $mask_hold $read_decode $read_merge $store_mask]
 
-# places: the register and its gates beside CONTROL[0], the read gates beside the read data
-# register, the log gate at the middle of the loads of the store decision
+# Places: the register and its gates beside CONTROL[0], the read gates beside the read data
+# register, and the log gate beside the load of the store decision nearest its old driver. The
+# store decision is the last setup path of release 1.0, so the gate must add as little wire as it
+# can. The write-data gate stands beside write data bit 1, 92 um north of CONTROL[0]: that
+# register's output is weak, and the long wire from it broke the 320 ps slew limit.
 proc center_of {insts} {
   set x 0
   set y 0
@@ -193,20 +196,27 @@ proc center_of {insts} {
   }
   return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
-set store_loads {}
+set store_load ""
+set store_distance 0
+lassign [center_of [list $store_gate]] gate_x gate_y
 foreach iterm [$store_wanted_n getITerms] {
   if {[$iterm isInputSignal]} {
-    lappend store_loads [$iterm getInst]
+    lassign [center_of [list [$iterm getInst]]] load_x load_y
+    set distance [expr {abs($load_x - $gate_x) + abs($load_y - $gate_y)}]
+    if {$store_load eq "" || $distance < $store_distance} {
+      set store_load [$iterm getInst]
+      set store_distance $distance
+    }
   }
 }
 set targets [list \
   $mask_flop [center_of [list $control]] \
   $mask_inverter [center_of [list $control]] \
-  $mask_load [center_of [list $control]] \
+  $mask_load [center_of [list [driver $write_data_n]]] \
   $mask_hold [center_of [list $control]] \
   $read_decode [center_of [list $read_data]] \
   $read_merge [center_of [list $read_data]] \
-  $store_mask [center_of $store_loads]]
+  $store_mask [center_of [list $store_load]]]
 
 foreach {inst target} $targets {
   $inst setLocation {*}$target
@@ -253,6 +263,61 @@ foreach net [$block getNets] {
     lappend changed $net
   }
 }
+# Nets whose wires cross a new cell on M1 or M2 would short to its pins or obstructions (the
+# scan flop has M2 shapes), so they lose their wires as well. A net is looked at only when its
+# pins lie within 5 um of the cell.
+proc crosses {net box} {
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set walk [odb::new_dbWirePathItr]
+  $walk begin [$net getWire]
+  set hit 0
+  while {!$hit && [$walk getNextPath $path]} {
+    while {[$walk getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set layer [[$shape getTechVia] getBottomLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if {[$layer getName] in {M1 M2}
+          && [$shape xMin] < [$box xMax] && [$shape xMax] > [$box xMin]
+          && [$shape yMin] < [$box yMax] && [$shape yMax] > [$box yMin]} {
+        set hit 1
+        break
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $walk
+  return $hit
+}
+
+set reach 5000
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] == "NULL" || [lsearch -exact $changed $net] >= 0 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set pins [list 1e12 1e12 -1e12 -1e12]
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lassign $pins x0 y0 x1 y1
+    set pins [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+  lassign $pins x0 y0 x1 y1
+  foreach inst $new_cells {
+    set box [$inst getBBox]
+    if {$x0 - $reach > [$box xMax] || $x1 + $reach < [$box xMin] || $y0 - $reach > [$box yMax] || $y1 + $reach < [$box yMin]} {
+      continue
+    }
+    if {[crosses $net $box]} {
+      puts "eco1: [$net getName] crosses [$inst getName]"
+      lappend changed $net
+      break
+    }
+  }
+}
+
 set changed_names {}
 foreach net $changed {
   lappend changed_names [$net getName]

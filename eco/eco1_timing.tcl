@@ -13,11 +13,8 @@ set list_file [open $::env(RESULTS_DIR)/5_1_eco1_nets.txt]
 set changed [split [string trim [read $list_file]] \n]
 close $list_file
 
-foreach corner {slow fast} {
-  puts "eco1: $corner"
-  report_worst_slack -max -corner $corner -digits 1
-  report_worst_slack -min -corner $corner -digits 1
-}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
 
 foreach name $changed {
