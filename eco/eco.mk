@@ -48,12 +48,13 @@ eco-synth: eco-source
 eco-synth-run:
 	$(ECO_FLOW_MAKE) VERILOG_FILES="$(ECO_VERILOG)" synth
 
-# the hand edits, legalization of the new cells and the incremental global route
+# the hand edits, legalization of the new cells and the incremental global route; the edits read
+# no RTL, and the equivalence check holds them to the patched RTL
 ECO_BASE_RESULTS = $(FLOW_WORK)/results/asap7/northing_ecc/base
-ECO_EDIT_INPUTS = build/stamps/final-base build/stamps/eco1-source eco/eco1_edit.tcl flow/config.mk flow/scripts/pre_global_route.tcl
+ECO_EDIT_INPUTS = build/stamps/final-base eco/eco1_edit.tcl flow/config.mk flow/scripts/pre_global_route.tcl
 
 .PHONY: eco-edit
-eco-edit: final eco-source
+eco-edit: final
 	@if $(STAGE) fresh eco1-edit $(ECO_EDIT_INPUTS) && [ -f $(ECO_RESULTS)/5_1_eco1_grt.odb ]; then \
 	  echo "eco-edit: inputs unchanged"; \
 	else \

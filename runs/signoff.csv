@@ -13,8 +13,8 @@ northing_ecc,exceptions,18
 northing_ecc,hold_slack_ns,0.003991
 northing_ecc,max_delays_ns,1
 northing_ecc,period_ns,1
-northing_ecc,power_mw,71.1628
-northing_ecc,setup_slack_ns,-0.00396
+northing_ecc,power_mw,71.163
+northing_ecc,setup_slack_ns,0.013571
 northing_ecc,synth_cells,48960
 northing_ecc,timed_endpoints,56924
 northing_ecc,wire_length_um,584967

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Draws a placed or routed database as a small PNG, cells coloured by unit, for the README and runs/.
 
-  layout_png.py DATABASE.odb OUTPUT.png [--size 420]
-OpenROAD lists every instance with its box; KLayout draws them, one layer a unit.
+  layout_png.py DATABASE.odb OUTPUT.png [--size 420] [--mark REGEX]
+OpenROAD lists every instance with its box; KLayout draws them, one layer a unit. Cells whose
+names match --mark are drawn in red inside a 6 um square, so that a few ECO cells can be seen.
 """
 import argparse
 import os
@@ -12,7 +13,9 @@ import tempfile
 
 UNITS = {"u_write": 0xd04040, "u_read": 0x3070d0, "u_buffer": 0x30a050, "u_scrub": 0xe09020,
          "u_log": 0x9050c0, "u_regs": 0xc060a0, "u_ring": 0x20a0a0, "u_clock": 0x000000,
-         "u_pace": 0x606060, "other": 0xb0b0b0, "macro": 0x404040, "clock": 0xe8d020}
+         "u_pace": 0x606060, "other": 0xb0b0b0, "macro": 0x404040, "clock": 0xe8d020,
+         "mark": 0xff0000}
+MARK_HALF_SIDE_UM = 3.0
 
 LIST = r'''
 read_db DATABASE
@@ -34,6 +37,12 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   puts $out "$unit [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  if {[regexp {MARK} [$inst getName]]} {
+    set half [expr {int(MARK_HALF * [$block getDefUnits])}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    puts $out "mark [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]"
+  }
 }
 close $out
 '''
@@ -84,12 +93,14 @@ def main():
     parser.add_argument("database")
     parser.add_argument("png")
     parser.add_argument("--size", type=int, default=420)
+    parser.add_argument("--mark", default="^$", help="regular expression of cell names to mark")
     args = parser.parse_args()
     work = tempfile.mkdtemp(prefix="layout_png_")
     listing = os.path.join(work, "instances.txt")
     tcl = os.path.join(work, "list.tcl")
     with open(tcl, "w") as handle:
-        handle.write(LIST.replace("DATABASE", os.path.abspath(args.database)).replace("LISTING", listing))
+        handle.write(LIST.replace("DATABASE", os.path.abspath(args.database)).replace("LISTING", listing)
+                     .replace("MARK_HALF", str(MARK_HALF_SIDE_UM)).replace("MARK", args.mark))
     done = subprocess.run(["openroad", "-no_init", "-exit", tcl], capture_output=True, text=True)
     if done.returncode or not os.path.exists(listing):
         sys.exit(f"layout_png: could not list the instances\n{done.stdout[-2000:]}{done.stderr[-2000:]}")
