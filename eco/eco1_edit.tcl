@@ -156,7 +156,7 @@ $chain_next connect $mask_n
 set mask_flop [new_cell {u_regs.scrub_log_mask$_SDFFE_PP0P_} SDFHx1_ASAP7_75t_R [list \
   CLK [pin_net $control CLK] SE [pin_net $control SE] SI $control_n D $mask_next QN $mask_n]]
 set mask_inverter [new_cell eco1_scrub_log_mask_inv INVx2_ASAP7_75t_R [list A $mask_n Y $mask]]
-set mask_load [new_cell eco1_scrub_log_mask_load NAND2x2_ASAP7_75t_R [list \
+set mask_load [new_cell eco1_scrub_log_mask_load NAND2x1_ASAP7_75t_R [list \
   A $write_data_n B $control_write Y $mask_load_n]]
 set mask_hold [new_cell eco1_scrub_log_mask_next OA211x2_ASAP7_75t_R [list \
   A1 $mask A2 $control_write B $mask_load_n C $core_reset_n Y $mask_next]]
@@ -181,11 +181,13 @@ set store_mask [new_cell eco1_log_scrub_mask AO31x2_ASAP7_75t_R [list \
 
 set new_cells [list $mask_flop $mask_inverter $mask_load $mask_hold $read_decode $read_merge $store_mask]
 
-# Places: the register and its gates beside CONTROL[0], the read gates beside the read data
-# register, and the log gate beside the load of the store decision nearest its old driver. The
-# store decision is the last setup path of release 1.0, so the gate must add as little wire as it
-# can. The write-data gate stands beside write data bit 1, 92 um north of CONTROL[0]: that
-# register's output is weak, and the long wire from it broke the 320 ps slew limit.
+# Places. The register and its inverter stand beside CONTROL[0], and its next-state gate beside
+# the write gate of CONTROL[0], 38 um north, as in release 1.0, so that the write enable stays
+# short. The write-data gate stands beside the load of write data bit 1 nearest that gate, since
+# that register's output is weak and a longer wire from it broke the 320 ps slew limit. The read
+# gates stand beside the read data register, and the log gate beside the load of the store
+# decision nearest its old driver: the store decision is the last setup path of release 1.0, so
+# the gate must add as little wire as it can.
 proc center_of {insts} {
   set x 0
   set y 0
@@ -196,24 +198,34 @@ proc center_of {insts} {
   }
   return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
-set store_load ""
-set store_distance 0
-lassign [center_of [list $store_gate]] gate_x gate_y
-foreach iterm [$store_wanted_n getITerms] {
-  if {[$iterm isInputSignal]} {
-    lassign [center_of [list [$iterm getInst]]] load_x load_y
-    set distance [expr {abs($load_x - $gate_x) + abs($load_y - $gate_y)}]
-    if {$store_load eq "" || $distance < $store_distance} {
-      set store_load [$iterm getInst]
-      set store_distance $distance
+
+proc nearest_load {net anchor skip} {
+  lassign [center_of [list $anchor]] anchor_x anchor_y
+  set best ""
+  set best_distance 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [lsearch -exact $skip $inst] >= 0} {
+      continue
+    }
+    lassign [center_of [list $inst]] x y
+    set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
     }
   }
+  return $best
 }
+
+set data_load [nearest_load $write_data_n $control_next $new_cells]
+set store_load [nearest_load $store_wanted_n $store_gate $new_cells]
+
 set targets [list \
   $mask_flop [center_of [list $control]] \
   $mask_inverter [center_of [list $control]] \
-  $mask_load [center_of [list [driver $write_data_n]]] \
-  $mask_hold [center_of [list $control]] \
+  $mask_load [center_of [list $data_load]] \
+  $mask_hold [center_of [list $control_next]] \
   $read_decode [center_of [list $read_data]] \
   $read_merge [center_of [list $read_data]] \
   $store_mask [center_of [list $store_load]]]

@@ -26,7 +26,7 @@ close $list_file
 # path that they launch.
 proc faster_master {inst} {
   set name [[$inst getMaster] getName]
-  if {[$inst isSequential] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem flavor]} {
+  if {[[$inst getMaster] isSequential] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem flavor]} {
     return ""
   }
   set faster [$::db findMaster ${stem}SL]
