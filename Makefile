@@ -80,7 +80,7 @@ OWN_CHECKS = \
 	"scan shift|$(PYTHON) scripts/scan_shift_sim.py $(FINAL_ODB)" \
 	"four-state reset|$(PYTHON) scripts/reset_x_check.py --require-netlist"
 ECO_OWN_CHECKS = \
-	"ECO utilization and floorplan|$(PYTHON) scripts/check_placement.py $(ECO_FINAL_ODB) --floorplan $(FLOW_RESULTS)/2_floorplan.odb" \
+	"ECO utilization and floorplan|$(PYTHON) scripts/check_placement.py $(ECO_FINAL_ODB) --floorplan $(FLOW_RESULTS)/2_floorplan.odb --start $(FINAL_ODB) --added u_regs.scrub_log_mask\$$_SDFFE_PP0P_" \
 	"ECO SLVT share|$(PYTHON) scripts/check_vt_share.py $(ECO_FINAL_ODB)" \
 	"ECO clock trunk|$(PYTHON) scripts/trunk_report.py --odb $(ECO_FINAL_ODB) --spef-dir $(ECO_SIGNOFF_OUT)/parasitics --out $(BUILD)/trunk/eco1/trunk_report.txt" \
 	"ECO idle power|$(PYTHON) scripts/power_check.py --odb $(ECO_FINAL_ODB) --design $(ECO_DESIGN) --work $(BUILD)/power/eco1" \

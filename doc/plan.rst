@@ -1142,7 +1142,10 @@ Project scripts
        the database's layers must be M7. The 18 chains are traced through
        buffers and inverters for their clock, members, balance within one flop
        and scan enable. The utilization of the database given, higher after
-       repair and the clock tree, is printed and not judged.
+       repair and the clock tree, is printed and not judged. For an ECO
+       database, ``--start`` and ``--added`` replace the balance rule: every
+       chain must keep the members and order of the start database, and only
+       the named flops may be added.
      - no misses on the ``release-3`` placed database (3 s) and on its final
        database (5 s, 54.08% at the floorplan and 58.56% in the final
        database). ``tests/check_placement_faults.py`` plants 24 faults in

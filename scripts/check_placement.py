@@ -283,12 +283,13 @@ def trace_chain(block, index):
     return flops[::-1], f"chain {index} does not reach scan_in within {MAX_CHAIN} cells", inversions
 
 
-def check_scan(block):
+def check_scan(block, start=None, added=()):
     flops = [inst for inst in block.getInsts() if inst.getMaster().isSequential()
              and not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith("ICG")]
-    traces, clocks, lengths, chains, cache = [], [], {}, {}, {}
+    traces, clocks, lengths, chains, cache, names = [], [], {}, {}, {}, []
     for index, clock in enumerate(CHAIN_CLOCKS):
         members, problem, _ = trace_chain(block, index)
+        names.append([inst.getName() for inst in members or []])
         traces += [problem] if problem else []
         lengths.setdefault(clock, []).append(len(members or []))
         roots = {}
@@ -306,8 +307,23 @@ def check_scan(block):
               if chains.get(inst.getId(), 0) != (inst.getName().rsplit(".", 1)[0] not in cells)]
     report("chain membership", strays, f"{len(chains)} flops on one chain each, {len(flops) - len(chains)} on none")
     text = ", ".join(f"{clock} {min(values)} to {max(values)}" for clock, values in lengths.items())
-    judge("chain balance", all(max(values) - min(values) <= 1 for values in lengths.values()), f"{text} flops",
-          "not within one flop")
+    if start is None:
+        judge("chain balance", all(max(values) - min(values) <= 1 for values in lengths.values()), f"{text} flops",
+              "not within one flop")
+    else:
+        # an ECO keeps every chain of its start database in order and adds only the named flops
+        problems, found = [], []
+        for index, now in enumerate(names):
+            before, problem, _ = trace_chain(start, index)
+            problems += [f"start database: {problem}"] if problem else []
+            kept = [name for name in now if name not in added]
+            if kept != [inst.getName() for inst in before]:
+                problems.append(f"chain {index} does not keep the members and order of the start database")
+            found += [(name, index, len(before), len(now)) for name in now if name in added]
+        problems += [f"{name} is on no chain" for name in added if name not in [entry[0] for entry in found]]
+        report("chains against the start", problems, f"{text} flops; every start chain kept, "
+               + ", ".join(f"{name} added to chain {index} ({before} to {now} flops)"
+                           for name, index, before, now in found))
 
     cache, enables = {}, {}
     for inst in flops:
@@ -336,24 +352,31 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("placed", help="placed or final database")
     parser.add_argument("--floorplan", required=True, help="floorplan database of the same run")
+    parser.add_argument("--start", help="start database of an ECO: its chains must be kept, in place of balance")
+    parser.add_argument("--added", nargs="*", default=[], help="flops that the ECO adds to the chains")
     try:
         args = parser.parse_args()
     except SystemExit as stop:
         finish(stop.code or 0)
 
     inputs = []
-    for read, path in ((read_settings, SETTINGS), (read_block, args.placed), (read_block, args.floorplan)):
+    paths = ((read_settings, SETTINGS), (read_block, args.placed), (read_block, args.floorplan)) + \
+        (((read_block, args.start),) if args.start else ())
+    for read, path in paths:
         print(f"reading {os.path.abspath(path)}")
         try:
             inputs.append(read(path))
         except Exception as error:
             inputs.append(None)
             report("setup", [f"cannot read {path}, {type(error).__name__}: {error}"], "")
-    settings, block, plan = inputs
+    settings, block, plan = inputs[:3]
+    start = inputs[3] if args.start else None
+    if args.start and start is None:
+        report("setup", ["the start database could not be read, so its chains were not compared"], "")
 
     for step, arguments in ((check_floorplan, (block, plan)), (check_macros, (block,)),
                             (check_keepouts, (block, settings)), (check_pins, (block,)),
-                            (check_routing, (block, settings)), (check_scan, (block,))):
+                            (check_routing, (block, settings)), (check_scan, (block, start, args.added))):
         try:
             step(*arguments)
         except Exception as error:

@@ -221,12 +221,22 @@ CASES = [
     ("three flops of chain 0 skipped", "placed", lambda block: skip_flops(block, 0, 100, 3), "chain balance"),
     ("scan enable of a chain 2 flop from test_mode", "placed", foreign_enable, "scan enable"),
     ("floorplan database missing", "missing", None, "setup"),
+    ("ECO flop in chain 4, named, against the intact database", "eco", eco_flop, None),
+    ("ECO flop in chain 4, not named, against the intact database", "eco unnamed", eco_flop,
+     "chains against the start"),
+    ("one flop of chain 3 skipped, against the intact database", "eco unnamed",
+     lambda block: skip_flops(block, 3, 100, 1), "chains against the start"),
 ]
 
 
 def plant(case, placed, floorplan, folder):
     name, target, change, expected = case
-    check = CHECK
+    check, start = CHECK, placed
+    if target.startswith("eco"):
+        extra = ["--start", start] + (["--added", "eco_scan_flop"] if target == "eco" else [])
+        target = "placed"
+    else:
+        extra = []
     if target in ("placed", "floorplan"):
         db = odb.dbDatabase.create()
         odb.read_db(db, placed if target == "placed" else floorplan)
@@ -245,7 +255,7 @@ def plant(case, placed, floorplan, folder):
             handle.write(text)
     else:
         floorplan = os.path.join(folder, "2_floorplan.odb")
-    return ["python3", check, placed, "--floorplan", floorplan]
+    return ["python3", check, placed, "--floorplan", floorplan] + extra
 
 
 def main():
