@@ -85,7 +85,7 @@ ECO_OWN_CHECKS = \
 	"ECO clock trunk|$(PYTHON) scripts/trunk_report.py --odb $(ECO_FINAL_ODB) --spef-dir $(ECO_SIGNOFF_OUT)/parasitics --out $(BUILD)/trunk/eco1/trunk_report.txt" \
 	"ECO idle power|$(PYTHON) scripts/power_check.py --odb $(ECO_FINAL_ODB) --design $(ECO_DESIGN) --work $(BUILD)/power/eco1" \
 	"ECO scan shift|$(PYTHON) scripts/scan_shift_sim.py $(ECO_FINAL_ODB) --work $(BUILD)/checks/scan_shift_eco1" \
-	"ECO four-state reset|$(PYTHON) scripts/reset_x_check.py --require-netlist --design $(ECO_DESIGN) --netlist $(ECO_RESULTS)/6_final.v --work $(BUILD)/checks/reset_x_eco1"
+	"ECO four-state reset|$(PYTHON) scripts/reset_x_check.py --require-netlist --design $(ECO_DESIGN) --netlist $(ECO_RESULTS)/1_2_yosys.v --work $(BUILD)/checks/reset_x_eco1"
 
 signoff: final eco-final
 	@$(MAKE) --no-print-directory signoff-run; run=$$?; \

@@ -39,25 +39,31 @@ puts "eco1: $unrouted nets without wires"
 
 # The router holds every net with a non-default rule to that rule's spacing. On the unchanged
 # release 1.0 wires its first pass read 554 markers, most of them between clock nets with the
-# double-spacing rule and their neighbours, where sign-off's checker (which keeps to the LEF's
-# spacing) finds none, and its later passes ripped up nets beside them. The rules are taken off
-# for the route and put back after it, so that the router works only where the ECO changed
-# something.
-set rules [dict create]
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule != "NULL"} {
-    dict set rules [$net getName] $rule
-    $net setNonDefaultRule NULL
+# double-spacing rule and their neighbours, where sign-off's checker (which keeps those nets to
+# the LEF's spacing) finds none, and its later passes ripped up nets beside them. Each rule's
+# spacing is set to the layer's own for the route and put back after it. The rules stay on their
+# nets, since a net without its rule is written back at the default width (the clock trunk at
+# half its width).
+set spacings {}
+foreach rule [$block getNonDefaultRules] {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule != "NULL" && [$layer_rule getSpacing] != [$layer getSpacing]} {
+      lappend spacings $layer_rule [$layer_rule getSpacing]
+      $layer_rule setSpacing [$layer getSpacing]
+    }
   }
 }
-puts "eco1: non-default rules taken off [dict size $rules] nets"
+puts "eco1: [expr {[llength $spacings] / 2}] rule spacings set to their layers' for the route"
 
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
 
-dict for {name rule} $rules {
-  [$block findNet $name] setNonDefaultRule $rule
+foreach {layer_rule spacing} $spacings {
+  $layer_rule setSpacing $spacing
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -235,6 +235,41 @@ def simulate(binary, plusargs, log):
     return result.stdout
 
 
+def keep_dut(path):
+    """Keeps only the variables under the dut scope. OpenSTA's VCD reader stops on some of the
+    testbench's own (events, and 64-bit values with the top bit set)."""
+    scope, kept = [], set()
+    temporary = path + ".part"
+    with open(path, "rb") as source, open(temporary, "wb") as target:
+        header = True
+        for raw in source:
+            if header:
+                words = raw.split()
+                if words[:1] == [b"$scope"]:
+                    scope.append(words[2])
+                elif words[:1] == [b"$upscope"]:
+                    scope.pop()
+                elif words[:1] == [b"$var"]:
+                    if b"dut" not in scope:
+                        continue
+                    kept.add(words[3])
+                elif words[:1] == [b"$enddefinitions"]:
+                    header = False
+                target.write(raw)
+                continue
+            if raw[:1] in b"bBrR":
+                identifier = raw.split()[-1] if len(raw.split()) > 1 else b""
+            elif raw[:1] in b"01xXzZ":
+                identifier = raw[1:].rstrip(b"\r\n")
+            else:
+                target.write(raw)
+                continue
+            if identifier in kept:
+                target.write(raw)
+    os.replace(temporary, path)
+    return len(kept)
+
+
 def vcd_span(path):
     scope = []
     dut_scope = None
@@ -417,6 +452,7 @@ def main():
                             os.path.join(folder, f"{label}.log"))
             if "POWER window dumped" not in text or not os.path.isfile(vcd):
                 raise Miss(f"no dump of the {label} window")
+            keep_dut(vcd)
             scope, first, last = vcd_span(vcd)
             if abs(first - window[0]) > WINDOW_TOLERANCE_NS or abs(last - window[1]) > WINDOW_TOLERANCE_NS:
                 raise Miss(f"{vcd} spans {first} to {last} ns, not the {label} window")

@@ -1,0 +1,177 @@
+Release 1.1 ECO: CONTROL[1] on the release 1.0 database (eco1)
+================================================================
+
+Release 1.1 adds ``CONTROL[1]``, the scrub log mask, as a functional ECO on
+the signed-off release 1.0 final database. The RTL and testbench change is
+``eco/control_scrub_log_mask.patch``, applied to a copy under ``build/eco1``.
+The layout change is the flow variant ``eco1`` (``eco/eco.mk``): hand edits
+by name, legalization of the new cells with every release 1.0 cell locked, an
+incremental global route and a detailed route of the changed nets, extraction
+in a session of its own, threshold swaps on the changed paths, fill and GDS.
+The resynthesized patched RTL (``eco1/1_2_yosys.v``) is only the reference of
+the equivalence check.
+
+The figures below are from the final ``eco1`` run at commit ``800f2dc`` in
+``/var/cache`` build folder ``main11``, started from the release-3 final
+database (byte-identical to release-1's and release-2's routed databases).
+
+The change
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Function
+     - Place (um), beside
+   * - ``u_regs.scrub_log_mask$_SDFFE_PP0P_`` (SDFHx1, RVT)
+     - the register, on the leaf clock net and scan enable of ``CONTROL[0]``,
+       next after it in chain 11
+     - 73.008, 59.670, beside ``CONTROL[0]`` (72.306, 58.590)
+   * - ``eco1_scrub_log_mask_inv`` (INVx2)
+     - true output of the register
+     - 72.792, 58.860, beside the register
+   * - ``eco1_scrub_log_mask_next`` (OA211x2)
+     - next state: reset, write enable of ``CONTROL``, write data or hold
+     - 72.846, 97.470, beside the next-state gate of ``CONTROL[0]``
+   * - ``eco1_scrub_log_mask_load`` (NAND2x1)
+     - write data bit 1 with the write enable
+     - 76.140, 112.860, beside the nearest load of write data bit 1
+   * - ``eco1_control_read`` (AND5x1)
+     - a read of ``CONTROL`` in the execute state
+     - 72.576, 127.170, beside ``access_rdata[1]``
+   * - ``eco1_control_read_data`` (AO21x1)
+     - the mask ORed into read data bit 1, which is 0 for ``CONTROL`` in 1.0
+     - 72.252, 127.170, beside ``access_rdata[1]``
+   * - ``eco1_log_scrub_mask`` (AO31x2)
+     - the store decision forced off for a corrected scrub line under the
+       mask (its inverted form ORed with mask, scrub bit and class bit 0)
+     - 72.522, 99.360, beside the load of the store decision nearest its
+       old driver
+
+Every anchor is found from a register name and checked against the cell it
+should be (for example, the store decision must be an OA33 feeding the
+``u_log.push`` NOR through buffers), so that the script stops rather than
+patch the wrong net. The layout picture ``runs/eco1.png`` marks the new cells
+with red squares.
+
+Routing
+-------
+
+36 nets lost their wires: 22 whose pins changed, and 14 whose wires crossed a
+new cell on M1 or M2 (the scan flop has M2 shapes). Only those got new global
+routes. The detailed router then kept every other wire::
+
+   [INFO DRT-0199]   Number of violations = 243.
+   [INFO DRT-0199]   Number of violations = 21.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Four passes took 20 minutes at eight threads, with a peak of 23 GB, since every
+pass still visits the whole die. The router's non-default rules (the clock
+trunk's double spacing, 76 nets) are taken off for this route and put back
+after it. With them on, the first pass read 554 markers all over the die,
+183 of them M1 spacing between clock nets and the rails, and the second pass
+ripped up 53 untouched nets to clear them, while sign-off's checker (which
+holds those nets to the LEF's spacing) finds none on the release 1.0 wires.
+No DRT-1231 was seen in any attempt, so the retry that routes the named nets
+again was never used.
+
+Timing
+------
+
+The flow's own extraction read the store decision path, the last setup path
+of release 1.0, at -29.3 ps after the route (write pointer bit 4). Four
+threshold swaps to SLVT on that path (two buffers, the AOI211 and the new
+AO31) brought it to +6.4 ps. No register is swapped, because a faster
+clock-to-output takes hold slack from every path that it launches. Hold
+(2.8 ps in the flow's estimate) and slew did not change. The swaps keep
+footprints and pins, so no wire changed after the route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (release-3)
+     - Release 1.1 (eco1)
+   * - setup, SS, func
+     - +13.6 ps
+     - SIGNOFF_SETUP
+   * - hold, FF
+     - +4.0 ps
+     - SIGNOFF_HOLD
+   * - worst slew
+     - 268.4 ps
+     - SIGNOFF_SLEW
+   * - frozen: cells added, removed, moved, resized
+     - 
+     - FROZEN_CELLS
+   * - nets routed again (sign-off's ``nets_rerouted``)
+     - every signal net (release 1.0 ECO stage)
+     - FROZEN_NETS
+   * - time of the ECO, edit to GDS
+     - 58 min (release 1.0 ECO stage, 53 in the router)
+     - 33 min (2 edit, 20 route, 3 extraction, timing and swaps, 8 final)
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Result
+   * - 1
+     - fill put back before the detailed route
+     - 554 markers after the first pass; stopped by hand to free memory for
+       the release 1.0 rebuild
+   * - 2
+     - fill after the route, four threads
+     - the same 554 markers (fill was not the cause); stopped, since two
+       detailed routers do not fit in 47 GB
+   * - 3
+     - two passes (end iteration 1), eight threads
+     - 326 router markers left; sign-off's routing check found 33 real
+       violations, every one beside a new cell or on a changed net (shorts to
+       the scan flop's M2 shapes, spacing to rails), and 75 nets rerouted.
+       The store decision read -55.4 ps with the AO31 at the middle of its
+       loads, and the write-data net 329.9 ps of slew
+   * - 4
+     - non-default rules off for the route, nets crossing new cells rerouted,
+       AO31 beside the nearest load
+     - 0 markers after four passes; setup -30.3 ps, and swaps that included
+       two registers reached +15.5 ps but took hold to -0.5 ps (rejected)
+   * - 5
+     - write-data gate beside write data bit 1, 92 um north
+     - 0 markers; setup +8.2 ps after eight swaps, but the write enable of
+       ``CONTROL`` now reached 92 um north and read 343 ps of slew
+   * - 6 (final)
+     - next-state gate beside that of ``CONTROL[0]``, write-data gate beside
+       the nearest load of write data bit 1
+     - 0 markers, +6.4 ps after four swaps, no slew over 300 ps
+
+Checks
+------
+
+SIGNOFF_RESULT
+
+What was not checked or stays open:
+
+- ``CONTROL[1]`` puts the chain of ``CONTROL[0]`` (chain 11) at 818 flops
+  against 816 to 817 for the other core_clk chains. The placement check holds
+  the ECO database to the start database's chains, with only the new
+  register added, in place of the balance rule.
+- The window in which a ``CONTROL`` write takes effect is specified from the
+  accepting ring edge to the reply edge, about 40 core_clk cycles at 1.0 GHz,
+  while the design changes the bit 4 to 10 cycles after acceptance. The bench
+  accepts any switch point in the window, so a later change would pass.
+- A masked corrected scrub line still counts in its device counter, so the
+  first corrected host line on that device is counted but not logged until
+  the counter is cleared. This is the specified behaviour, and it limits how
+  much log room the mask saves for host entries.
+- No mutant of the three draws falls on the new logic. Eight hand-made broken
+  copies of the patched RTL (mask ignored, mask on host lines, masked lines
+  counted as dropped, bit not reset, decision 48 cycles late, a change of
+  the bit stopping the scrubber, bit not readable, decisions out of order)
+  each failed the bench; they are not kept in the repository.

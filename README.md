@@ -11,21 +11,34 @@ OpenROAD-flow-scripts and the project's own Tcl and Python hooks.
 
 ![routed northing_ecc, cells coloured by unit](runs/release.png)
 
-Final database of the release run (`runs/release.png`, run `release-3`,
-commit `11633cc`): write path red, read path blue, response buffer green,
-scrubber orange, log and counters purple, register ring node and register
-block teal and pink, clock trunk and tree yellow, repair and hold buffers
-grey, SRAMs dark grey.
+Final database of release 1.0 (`runs/release.png`, run `release-3`, commit
+`11633cc`): write path red, read path blue, response buffer green, scrubber
+orange, log and counters purple, register ring node and register block teal
+and pink, clock trunk and tree yellow, repair and hold buffers grey, SRAMs
+dark grey. Release 1.1 changes seven cells of it (`runs/eco1.png`, new cells
+in red squares).
+
+Release 1.1 adds `CONTROL[1]`, the scrub log mask, as a functional ECO on the
+release 1.0 database (flow variant `eco1`, run `eco1`, commit `COMMIT_ECO`,
+`runs/2026-12-25-eco1.rst`). Its RTL and testbench change is
+`eco/control_scrub_log_mask.patch`, applied to a copy under `build/eco1`.
+Seven cells were added by name beside their loads, no release 1.0 cell moved,
+and only the 36 changed nets were routed again. `signoff run
+signoff/northing_ecc_eco1.toml` gave ECO_VERDICT, and the project's own
+checks pass on the ECO database. Release 1.1 is not yet signed off by the
+release bar: that needs one clean `make signoff SIGNOFF_FLAGS=--release`,
+which builds release 1.0 and the ECO from an empty build folder, and it has
+not been run.
 
 Release 1.0 is signed off. One `make signoff SIGNOFF_FLAGS=--release` from a
 clean checkout at commit `11633cc`, with an empty build folder, ran every
 stage to GDS and gave **SIGNOFF PASS** for `northing_ecc` in func and shift
 at SS, TT and FF, and the project's own checks passed on the same database
 (run `release-3`, 3 h 22 min, `runs/2026-12-25-release-3.rst`). The
-hand-off views were built from that database and read back. The commits
-after `11633cc` change no flow input. A sign-off run of the same database at
-commit `898e8bf`, with the scrub test that drives the scrubber's counts to
-their limit, gave SIGNOFF PASS as well (run `release-3-head`).
+commits since change no release 1.0 flow input (`rtl/`, `tb/`, `macros/`,
+`flow/config.mk`, `flow/constraints/` and `flow/scripts/` are locked), and
+a sign-off run of the same database at commit `75d1432` with `--record` gave
+SIGNOFF PASS again (run `record-2`).
 
 ## RTL freeze
 
@@ -75,15 +88,18 @@ Python 3 with pytest, and rumur for `make model`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference-model tests, `signoff run --only lock,design,bench,coverage,mutants`, synthesis through placement with global route, `signoff run --early` on the placed database, the placement check, the SLVT share and the four-state reset check |
-| `make signoff` | everything from a clean checkout: the flow to GDS, `signoff run` in full, then the project's own checks (utilization and floorplan, SLVT share, clock trunk, idle power, scan shift, four-state reset); it fails if any part fails |
+| `make ci` | the test command: reference-model tests, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0 and for the release 1.1 ECO, synthesis through placement with global route, `signoff run --early` on the placed database, the placement check and its fault test, the SLVT share and the four-state reset check |
+| `make signoff` | everything from a clean checkout: the flow to GDS for release 1.0, the release 1.1 ECO on its database, `signoff run` in full on both configurations, then the project's own checks on both databases (utilization and floorplan, SLVT share, clock trunk, idle power, scan shift, four-state reset); it fails if any part fails |
+| `make eco-source`, `make eco-bench`, `make eco-function` | the patched copy of the RTL and testbench in `build/eco1`, and its bench, coverage and mutants |
+| `make eco-edit`, `make eco-route`, `make eco-extract`, `make eco-repair`, `make eco-final` | the release 1.1 ECO by stage (flow variant `eco1`): hand edits and incremental global route, detailed route of the changed nets, extraction and timing of the changed paths, threshold swaps, fill and GDS |
 | `make model` | reference-model tests and both Murphi models (outside CI) |
 | `make bench`, `make function` | `signoff run --only lock,design,bench`, and with coverage and mutants |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make swap`, `make final` | the flow by stage into `build/flow`; a stage reruns only when the content of its inputs changes |
 | `make signoff SIGNOFF_FLAGS=--release`, `make signoff-run SIGNOFF_FLAGS=--record` | the release run, and a run that writes `runs/signoff.csv`; the command takes the two flags only in separate runs |
 | `make early`, `make check-placement`, `make vt-share`, `make reset-check` | the checks that CI runs on the placed database and the netlist |
 | `make check-placement-faults` | the placement check on copies of the placed database and the flow settings, each with one fault planted; it fails if a fault goes unreported |
-| `make handoff`, `make handoff-check` | the hand-off views of the final database (GDS, abstract LEF, a Liberty model for each corner, netlist, SPEF, SDC for each mode) into `build/handoff/`, and their read-back against the block's own port timing; built from release-3 (`runs/2026-12-25-release-3.rst`) |
+| `make handoff`, `make handoff-check` | the release 1.1 hand-off views of the ECO database (GDS, abstract LEF, a Liberty model for each corner, netlist, SPEF, SDC for each mode) into `build/handoff/eco1/`, and their read-back against the block's own port timing |
+| `make handoff-1.0`, `make handoff-check-1.0` | the same for the release 1.0 database, into `build/handoff/base/` (built from release-3, `runs/2026-12-25-release-3.rst`) |
 
 The flow runs on four threads up to the clock tree and eight for routing
 (`FLOW_CORES`, `ROUTE_CORES`); results repeat exactly only at these counts.
@@ -100,7 +116,8 @@ sessions, and is created empty otherwise.
 | `model/` | Python reference model, poison-signature search, vector generators, Murphi models |
 | `tests/cases/` | vectors generated by the reference model |
 | `flow/` | ORFS settings, constraints by mode, floorplan, pin, power-grid, scan, clock-trunk and report scripts |
-| `signoff/` | the locked limits, the sign-off configuration and the open items |
+| `signoff/` | the locked limits, the sign-off configurations of release 1.0 and of the release 1.1 ECO, their shared settings and the open items |
+| `eco/` | the release 1.1 patch of the RTL and testbench, and the ECO's scripts and make file |
 | `scripts/` | project checks (placement, scan shift, four-state reset, SLVT share, clock trunk, idle power), stage stamps, layout picture |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review (`design_review.rst`) |
 | `runs/` | run table (`runs.csv`), a record of each deciding run, layout pictures |
@@ -110,11 +127,12 @@ sessions, and is created empty otherwise.
 - Without port drivers the host inputs read -0.2 ps of hold at FF in the
   hand-off read-back; sign-off, with the specification's driver, meets it
   (integration notes, Port budgets and timing models).
-- The routed-database ECO routes every signal net again from its global
-  route. A detailed route that kept the wires of the untouched nets stopped
-  with DRT-1231 on an untouched pin (run eco-3), and its cause was not found.
-  Destroying the wires of the nets that DRT-1231 names and routing again is
-  the next attempt.
+- The release 1.0 ECO stage routes every signal net again from its global
+  route; its scripts are locked with release 1.0. The release 1.1 ECO routes
+  only the nets that it changed (`runs/2026-12-25-eco1.rst`).
+- Release 1.1 has not had a clean `make signoff SIGNOFF_FLAGS=--release`
+  from an empty build folder; its figures come from the sign-off of an ECO
+  built on the release-3 database.
 - The crash of the second ECO round came from extraction in the routing
   session, which rewrites the wires that it reads. Three commands on the
   unchanged database (`load_design`, `extract_parasitics`, `detailed_route`)
