@@ -14,7 +14,16 @@ connection and the test ports.
 Every figure here is read from the final database of the release run
 ``release-3`` (commit ``11633cc``, run record "Release run from a clean
 checkout"), from its sign-off run, or from the hand-over views and their
-read-back built from both with ``make handoff`` and ``make handoff-check``.
+read-back built from both with ``make handoff-1.0`` and ``make
+handoff-check-1.0``.
+
+Release 1.1 is an ECO on that database (run record "Release 1.1 ECO"). It
+adds ``CONTROL[1]`` and seven cells, moves no cell and keeps the outline,
+pins and pin order, so the LEF abstract and the port budgets below hold for
+both releases. Its views come from ``make handoff`` and ``make
+handoff-check``, into ``build/handoff/eco1``. The one difference a chip
+integrator sees is scan chain 11, which gains the new register (section
+Test).
 
 Views
 =====
@@ -404,6 +413,10 @@ are read from the database.
      - ``core_clk``
      - 817 each
      - inverted
+   * - 11 in release 1.1
+     - ``core_clk``
+     - 818
+     - none, since the added register inverts once more
    * - 0 to 2, 4 to 6, 8 to 10, 12 to 14
      - ``core_clk``
      - 816 each

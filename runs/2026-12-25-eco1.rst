@@ -11,9 +11,9 @@ in a session of its own, threshold swaps on the changed paths, fill and GDS.
 The resynthesized patched RTL (``eco1/1_2_yosys.v``) is only the reference of
 the equivalence check.
 
-The figures below are from the final ``eco1`` run at commit ``800f2dc`` in
-``/var/cache`` build folder ``main11``, started from the release-3 final
-database (byte-identical to release-1's and release-2's routed databases).
+The figures below are from the final ``eco1`` run at commit ``5485701``,
+started from the release-3 final database in a build folder kept between
+sessions.
 
 The change
 ----------
@@ -64,18 +64,19 @@ routes. The detailed router then kept every other wire::
 
    [INFO DRT-0199]   Number of violations = 243.
    [INFO DRT-0199]   Number of violations = 21.
-   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 9.
    [INFO DRT-0199]   Number of violations = 0.
 
-Four passes took 20 minutes at eight threads, with a peak of 23 GB, since every
-pass still visits the whole die. The router's non-default rules (the clock
-trunk's double spacing, 76 nets) are taken off for this route and put back
-after it. With them on, the first pass read 554 markers all over the die,
-183 of them M1 spacing between clock nets and the rails, and the second pass
-ripped up 53 untouched nets to clear them, while sign-off's checker (which
-holds those nets to the LEF's spacing) finds none on the release 1.0 wires.
-No DRT-1231 was seen in any attempt, so the retry that routes the named nets
-again was never used.
+Four passes took 9 minutes at eight threads, with a peak of 11.9 GB, and the
+route stage 13 minutes with pin access. Every pass still visits the whole die.
+For the route, the spacing of each non-default rule (the clock nets' double
+spacing, 210 layer rules) is set to its layer's own, and it is put back after
+the route; the rules stay on their nets. With the rules as they are, the
+first pass read 554 markers all over the die, 183 of them M1 spacing between
+clock nets and the rails, and the second pass ripped up 53 untouched nets to
+clear them, while sign-off's checker (which holds those nets to the LEF's
+spacing) finds none on the release 1.0 wires. No DRT-1231 was seen in any
+attempt, so the retry that routes the named nets again was never used.
 
 Timing
 ------
@@ -96,22 +97,22 @@ footprints and pins, so no wire changed after the route.
      - Release 1.1 (eco1)
    * - setup, SS, func
      - +13.6 ps
-     - SIGNOFF_SETUP
+     - +6.4 ps
    * - hold, FF
      - +4.0 ps
-     - SIGNOFF_HOLD
+     - +4.0 ps
    * - worst slew
      - 268.4 ps
-     - SIGNOFF_SLEW
+     - 264.9 ps at SS, 268.4 ps at FF
    * - frozen: cells added, removed, moved, resized
      - 
-     - FROZEN_CELLS
+     - 7 added, 0 removed, 0 moved, 3 resized (threshold swaps)
    * - nets routed again (sign-off's ``nets_rerouted``)
      - every signal net (release 1.0 ECO stage)
-     - FROZEN_NETS
+     - 91: the 36 that lost their wires and 55 that the router ripped up beside them
    * - time of the ECO, edit to GDS
      - 58 min (release 1.0 ECO stage, 53 in the router)
-     - 33 min (2 edit, 20 route, 3 extraction, timing and swaps, 8 final)
+     - 23 min (2 edit, 13 route, 3 extraction, timing and swaps, 5 final with GDS)
 
 Attempts
 --------
@@ -146,15 +147,58 @@ Attempts
      - write-data gate beside write data bit 1, 92 um north
      - 0 markers; setup +8.2 ps after eight swaps, but the write enable of
        ``CONTROL`` now reached 92 um north and read 343 ps of slew
-   * - 6 (final)
+   * - 6
      - next-state gate beside that of ``CONTROL[0]``, write-data gate beside
-       the nearest load of write data bit 1
-     - 0 markers, +6.4 ps after four swaps, no slew over 300 ps
+       the nearest load of write data bit 1, rules taken off the nets for the
+       route
+     - 0 markers after four passes (17 min, 23 GB), +6.4 ps after four
+       swaps, no slew over 300 ps. Sign-off: SIGNOFF FAIL on ``equiv`` (one
+       register undecided) and on ``nets_rerouted`` (112 against 100): the
+       76 nets with a rule were written back without it, and the clock trunk
+       at half its width (M2 and M3 18 nm, not 36)
+   * - 7 (final)
+     - the rules stay on their nets, and only their spacing is set to the
+       layer's for the route
+     - 0 markers after four passes (9 min, 11.9 GB); the same +6.4 ps after
+       the same four swaps
 
 Checks
 ------
 
-SIGNOFF_RESULT
+``signoff run signoff/northing_ecc_eco1.toml --record`` on the final ECO
+database::
+
+   SIGNOFF FAIL northing_ecc_eco1 (not signed off): 28 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+``equiv`` proved 13,221 of 13,222 next states, every output and every macro
+input against the resynthesized patched RTL, and left one undecided::
+
+   undecided registers u_write.w2_line[518]
+
+That register is a check symbol of the write encoder, which the ECO does not
+touch. ABC mapped the unchanged logic of the patched RTL differently (48,482
+cells against 48,960), and the proof of that XOR cone ran out of conflicts;
+between release 1.0's own netlists it is proved. ``rtl`` proves 13,062 of
+13,222 registers of the same netlist against the patched RTL and passes the
+rest, this one among them, on 64 random runs of 20,000 cycles. The row stands
+in ``signoff/pending``. ``frozen`` kept ports, pins, pin order, outline and
+placement, and the goals passed: 7 cells added (at most 7), none removed or
+moved, 91 nets rerouted (at most 100). Setup +6.4 ps at SS in func (+13.6 ps
+in release 1.0, the difference being the AO31 on the store decision), hold
++4.0 ps at FF, routing, DRC, LVS, drop (1.44% and 1.29%) and power (71.2 mW)
+as in release 1.0. The record check wrote 19 figures of ``northing_ecc_eco1``
+to ``runs/signoff.csv``.
+
+Project checks on the ECO database (``make signoff-scripts-eco``), all
+passing: placement and floorplan with chain 11 at 818 flops and every other
+chain as in release 1.0; SLVT 9.3% (5,370 of 57,519); core_clk 263.2 to
+326.7 ps at SS, skew 63.5 ps, regions within 45.2 ps, as in release 1.0;
+idle power 12.24% of full load; 18 of 18 chains shifted, chain 11 in 818
+cycles without inversion; four-state reset on the resynthesized patched
+netlist. ``make handoff`` and ``make handoff-check`` built and read back the
+release 1.1 views; every port's model and block slack is within 2 ps of
+release 1.0's, and the host inputs read -0.2 ps of hold at FF without port
+drivers, as before.
 
 What was not checked or stays open:
 

@@ -26,3 +26,7 @@ record-1,2026-12-24,30552e9,full sign-off on release-1,-3.96,-3.96,3.99,0,0,1967
 release-2,2026-12-24,784a8ca,swap final and release sign-off,13.57,0,3.99,0,0,19673,48960,2026-12-24-release.rst,SIGNOFF PASS with --release; 8 threshold swaps on the one log path; own checks pass (trunk 326.7 ps / 63.5 ps SS; idle 12.23%)
 release-3,2026-12-25,11633cc,clean make signoff from an empty build folder,13.57,0,3.99,0,0,19673,48960,2026-12-25-release-3.rst,SIGNOFF PASS with --release in one uninterrupted make signoff (3 h 22 min); own checks pass; every sign-off figure equals release-2
 release-3-head,2026-12-25,898e8bf,sign-off of the release-3 database with the scrub saturation checks,13.57,0,3.99,0,0,19673,48960,2026-12-25-release-3.rst,SIGNOFF PASS with --release; coverage 100% of lines and branches; CI from a fresh clone exit 0 in 1500 s
+record-2,2026-12-25,75d1432,sign-off of the release-3 database with --record,13.57,0,3.99,0,0,19673,48960,2026-12-25-eco1.rst,SIGNOFF PASS 28 checks; runs/signoff.csv renewed (setup +13.571 ps in place of record-1's -3.96 ps)
+eco1-3,2026-12-25,024a94a,release 1.1 ECO with two router passes,,,,,326,19673,48967,2026-12-25-eco1.rst,sign-off routing found 33 violations beside the new cells (shorts to the scan flop's M2 and spacing to rails); 75 nets rerouted; store decision -55.4 ps
+eco1-6,2026-12-25,33d437f,release 1.1 ECO with the rules off the nets for the route,6.40,0,4.04,0,0,19673,48967,2026-12-25-eco1.rst,SIGNOFF FAIL on equiv (1 register undecided) and nets_rerouted 112 > 100: 76 rule nets written back at default width
+eco1,2026-12-25,5485701,release 1.1 ECO on the release-3 database: edit route swaps final and sign-off,6.39,0,4.00,0,0,19673,48967,2026-12-25-eco1.rst,SIGNOFF FAIL on equiv alone (1 of 13222 registers undecided; pending); 7 cells added 0 moved 91 nets rerouted; 0 router markers; own checks pass; ECO 23 min against 58

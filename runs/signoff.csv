@@ -29,11 +29,11 @@ northing_ecc_eco1,core_area_um2,19672.9
 northing_ecc_eco1,die_area_um2,20920.8
 northing_ecc_eco1,excepted_endpoints,400
 northing_ecc_eco1,exceptions,18
-northing_ecc_eco1,hold_slack_ns,0.004036
+northing_ecc_eco1,hold_slack_ns,0.004
 northing_ecc_eco1,max_delays_ns,1
 northing_ecc_eco1,period_ns,1
 northing_ecc_eco1,power_mw,71.1644
-northing_ecc_eco1,setup_slack_ns,0.006397
+northing_ecc_eco1,setup_slack_ns,0.006387
 northing_ecc_eco1,synth_cells,48482
 northing_ecc_eco1,timed_endpoints,56928
-northing_ecc_eco1,wire_length_um,585297
+northing_ecc_eco1,wire_length_um,585295

@@ -15,7 +15,7 @@ reason = "a functional ECO on the signed-off release 1.0 layout: the new cells g
 
 # Frozen figures of the ECO. The change needs one register and six gates, and the repairs only
 # swap thresholds, so exactly seven cells are added and none is moved or removed. The nets routed
-# again are the 22 whose pins change, the 13 whose wires cross a new cell on M1 or M2, and those
+# again are the 22 whose pins change, the 14 whose wires cross a new cell on M1 or M2, and those
 # that the router rips up beside them; 100 is under 0.2% of the 58,805 signal nets.
 [[goal]]
 figure = "cells_added"

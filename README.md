@@ -19,16 +19,18 @@ dark grey. Release 1.1 changes seven cells of it (`runs/eco1.png`, new cells
 in red squares).
 
 Release 1.1 adds `CONTROL[1]`, the scrub log mask, as a functional ECO on the
-release 1.0 database (flow variant `eco1`, run `eco1`, commit `COMMIT_ECO`,
+release 1.0 database (flow variant `eco1`, run `eco1`, commit `5485701`,
 `runs/2026-12-25-eco1.rst`). Its RTL and testbench change is
 `eco/control_scrub_log_mask.patch`, applied to a copy under `build/eco1`.
 Seven cells were added by name beside their loads, no release 1.0 cell moved,
-and only the 36 changed nets were routed again. `signoff run
-signoff/northing_ecc_eco1.toml` gave ECO_VERDICT, and the project's own
-checks pass on the ECO database. Release 1.1 is not yet signed off by the
-release bar: that needs one clean `make signoff SIGNOFF_FLAGS=--release`,
-which builds release 1.0 and the ECO from an empty build folder, and it has
-not been run.
+and 91 nets were routed again. Release 1.1 is **not signed off**: `signoff
+run signoff/northing_ecc_eco1.toml` passed 28 checks and failed `equiv` on
+one register of the write encoder, which the ECO does not touch and which
+stays undecided against the resynthesized patched RTL (row in
+`signoff/pending`). Every project check passes on the ECO database, and its
+hand-off views were built and read back. A clean `make signoff
+SIGNOFF_FLAGS=--release`, which builds release 1.0 and the ECO from an empty
+build folder, has not been run for release 1.1.
 
 Release 1.0 is signed off. One `make signoff SIGNOFF_FLAGS=--release` from a
 clean checkout at commit `11633cc`, with an empty build folder, ran every
@@ -48,33 +50,37 @@ a report, a review or a failing test, named in its commit message.
 ## Targets and results
 
 Figures on the SRAMs rest on their typical-only Liberty and are estimates.
-Every figure comes from run `release-3` at commit `11633cc`
-(`runs/2026-12-25-release-3.rst`), from the sign-off report or from the
-project check named.
+Release 1.0 figures come from run `release-3` at commit `11633cc`
+(`runs/2026-12-25-release-3.rst`), release 1.1 figures from run `eco1` at
+commit `5485701` (`runs/2026-12-25-eco1.rst`), from the sign-off report or
+from the project check named.
 
-| target | limit | result | run |
-|---|---|---|---|
-| throughput, each way | at least 64 GB/s | 64.0 GB/s | release-3, `bench` (`+test=workload`) |
-| read return to response, buffer empty | at most 6 cycles | 5 cycles | release-3, longest over all twelve bench runs |
-| line and branch coverage | 90% | 99.6% of lines, 99.6% of branches | release-3, `coverage` |
-| synthesized cells | about 48,000 (RANKS 4 to 12) | 48,960 at RANKS 7, every flop kept | release-3 (`synth_cells`) |
-| starting utilization | 54% | 54.08% | release-3, `scripts/check_placement.py` |
-| die area (outline goal) | 20,720 to 21,140 um2 | 20,921 um2 (122.796 x 170.370 um, core 118.476 x 166.050) | release-3, `goals` |
-| global-route overflow | none | 0 on M2 to M7 | release-3 (`5_1_grt`) |
-| router markers | none | 0 after the ECO's detailed route | release-3 (`5_4_eco.log`) |
-| setup at SS with OCV | met | func +13.6 ps, shift +472.7 ps; estimates through the SRAMs | release-3, `slack` |
-| hold at SS, TT and FF, both modes | met | +23.9, +12.7, +4.0 ps | release-3, `slack` |
-| slew, capacitance, port buffers | Liberty and SDC limits | 0 pins over (worst slew 268.4 ps against 320), every switching port buffered | release-3, `electrical` |
-| core_clk insertion delay and skew at SS, every flop and SRAM pin | 350 ps, 80 ps | 263.2 to 326.7 ps, 63.5 ps of skew, every region within 45.2 ps, func and shift | release-3, `scripts/trunk_report.py` |
-| idle standard-cell power | at most 15% of full load | 12.23% (4.377 of 35.778 mW, TT, activity of `+test=workload`) | release-3, `scripts/power_check.py` |
-| sign-off power at the workload | recorded | 71.2 mW with the SRAMs at 3 mW each (estimate) | release-3, `power` |
-| SLVT share | at most 32% of cells | 9.3% (5,366 of 57,512) | release-3, `scripts/check_vt_share.py` |
-| static IR drop | at most 2% per rail | 1.44% on VDD (10.1 mV), 1.29% on VSS (9.0 mV), at the buffer SRAMs (estimate) | release-3, `ir` |
-| DRC, LVS | no class beyond a stock block's | pass (deck on 47 of 234 windows; LVS traces metal to pins) | release-3, `drc`, `lvs` |
-| register correspondence | every register proved | 13,062 of 13,221 next states proved, 159 on random cycles, every output and macro input proved | release-3, `rtl` |
-| scan shift through every chain | every chain | 18 of 18 chains (816 to 817, 117 and 10 flops) | release-3, `scripts/scan_shift_sim.py` |
-| four-state reset | no unknown control output | passes | release-3, `scripts/reset_x_check.py` |
-| full sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS with the release bars | release-3 |
+| target | limit | release 1.0 | release 1.1 (ECO) | source |
+|---|---|---|---|---|
+| throughput, each way | at least 64 GB/s | 64.0 GB/s | 64.0 GB/s | `bench` (`+test=workload`) |
+| read return to response, buffer empty | at most 6 cycles | 5 cycles | 5 cycles | longest over all twelve bench runs |
+| line and branch coverage | 90% | 99.6%, 99.6% (100%, 100% at `898e8bf`) | 100%, 100% | `coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | passes | 100%, 90% in control | `mutants` |
+| synthesized cells | about 48,000 (RANKS 4 to 12) | 48,960 at RANKS 7, every flop kept | 48,482 in the resynthesis of the patched RTL (reference of `equiv` only) | `synth_cells` |
+| starting utilization | 54% | 54.08% | 54.08% at the floorplan, chains kept with one flop added | `scripts/check_placement.py` |
+| die area (outline goal) | 20,720 to 21,140 um2 | 20,921 um2 (122.796 x 170.370 um, core 118.476 x 166.050) | unchanged, `outline` frozen | `goals`, `frozen` |
+| global-route overflow | none | 0 on M2 to M7 | incremental route of the 36 changed nets | `5_1_grt`, `5_1_eco1_edit` |
+| router markers | none | 0 after the ECO's detailed route | 0 after four router passes on the 36 changed nets; sign-off routing 0 violations | `5_4_eco.log`, `5_2_eco1_route_1.log`, `routing` |
+| frozen layout | no release 1.0 cell moved or removed | | 7 cells added, 0 removed, 0 moved, 3 resized; 91 nets routed again; ports, pins, pin order, outline kept | `frozen`, `goals` |
+| setup at SS with OCV | met | func +13.6 ps, shift +472.7 ps; estimates through the SRAMs | func +6.4 ps, shift +470.8 ps | `slack` |
+| hold at SS, TT and FF, both modes | met | +23.9, +12.7, +4.0 ps | +23.9, +12.7, +4.0 ps | `slack` |
+| slew, capacitance, port buffers | Liberty and SDC limits | 0 pins over (worst slew 268.4 ps against 320), every switching port buffered | 0 pins over (worst slew 268.4 ps) | `electrical` |
+| core_clk insertion delay and skew at SS, every flop and SRAM pin | 350 ps, 80 ps | 263.2 to 326.7 ps, 63.5 ps of skew, every region within 45.2 ps, func and shift | 263.2 to 326.7 ps, 63.5 ps of skew, every region within 45.2 ps | `scripts/trunk_report.py` |
+| idle standard-cell power | at most 15% of full load | 12.23% (4.377 of 35.778 mW, TT, activity of `+test=workload`) | 12.24% (4.378 of 35.780 mW) | `scripts/power_check.py` |
+| sign-off power at the workload | recorded | 71.2 mW with the SRAMs at 3 mW each (estimate) | 71.2 mW (estimate) | `power` |
+| SLVT share | at most 32% of cells | 9.3% (5,366 of 57,512) | 9.3% (5,370 of 57,519) | `scripts/check_vt_share.py` |
+| static IR drop | at most 2% per rail | 1.44% on VDD (10.1 mV), 1.29% on VSS (9.0 mV), at the buffer SRAMs (estimate) | 1.44% on VDD, 1.29% on VSS (estimate) | `ir` |
+| DRC, LVS | no class beyond a stock block's | pass (deck on 47 of 234 windows; LVS traces metal to pins) | pass | `drc`, `lvs` |
+| register correspondence | every register proved | 13,062 of 13,221 next states proved, 159 on random cycles, every output and macro input proved | 13,062 of 13,222 proved, 160 on random cycles, every output and macro input proved | `rtl` |
+| equivalence with the synthesized netlist | every point proved | passes | 13,221 of 13,222 registers proved, `u_write.w2_line[518]` undecided (pending) | `equiv` |
+| scan shift through every chain | every chain | 18 of 18 chains (816 to 817, 117 and 10 flops) | 18 of 18 chains, chain 11 at 818 flops | `scripts/scan_shift_sim.py` |
+| four-state reset | no unknown control output | passes | passes on the resynthesized patched netlist | `scripts/reset_x_check.py` |
+| full sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF FAIL on `equiv` alone before its pending row (28 checks pass); SIGNOFF OPEN with it | `signoff run` |
 
 ## Tools
 
@@ -133,6 +139,19 @@ sessions, and is created empty otherwise.
 - Release 1.1 has not had a clean `make signoff SIGNOFF_FLAGS=--release`
   from an empty build folder; its figures come from the sign-off of an ECO
   built on the release-3 database.
+- `equiv` of release 1.1 leaves `u_write.w2_line[518]` undecided against the
+  resynthesized patched RTL (`signoff/pending`); `rtl` passes it on random
+  cycles, as it does 159 other registers of release 1.0.
+- Release 1.1 puts `CONTROL[1]` into chain 11, which is then 818 flops and
+  not inverted; the placement check holds the ECO database to release 1.0's
+  chains with that one register added, in place of the balance rule.
+- The specified window in which a `CONTROL` write takes effect runs to the
+  reply, about 40 core_clk cycles at 1.0 GHz, while the design changes the
+  bit 4 to 10 cycles after the request is accepted, so the bench cannot tell
+  a later change from a correct one. A masked scrub line still counts in its
+  device counter, so a later corrected host line on that device is not
+  logged until the counter is cleared (Interface specification, Scrub log
+  mask).
 - The crash of the second ECO round came from extraction in the routing
   session, which rewrites the wires that it reads. Three commands on the
   unchanged database (`load_design`, `extract_parasitics`, `detailed_route`)
