@@ -1151,7 +1151,12 @@ Project scripts
        database). ``tests/check_placement_faults.py`` plants 24 faults in
        copies of either database and of the flow settings, at least one for
        each check, and each is reported on both (30 s and 72 s). A copy with
-       one scan flop added to chain 4 passes.
+       one scan flop added to chain 4 passes. Against the intact database as
+       ``--start``, that copy passes with the flop named in ``--added`` and
+       fails without it, and a copy with a flop taken out of chain 3 fails
+       (28 of 28 cases as expected on the ``release-3`` placed database, 42
+       s). On the release 1.1 ECO database the check passes with chain 11 at
+       818 flops.
    * - ``scripts/trunk_report.py``
      - core_clk insertion delay from the pin and skew over every flop and
        SRAM clock pin of each region (write, read, buffer, scrubber, log,
