@@ -181,7 +181,11 @@ cells against 48,960), and the proof of that XOR cone ran out of conflicts;
 between release 1.0's own netlists it is proved. ``rtl`` proves 13,062 of
 13,222 registers of the same netlist against the patched RTL and passes the
 rest, this one among them, on 64 random runs of 20,000 cycles. The row stands
-in ``signoff/pending``. ``frozen`` kept ports, pins, pin order, outline and
+in ``signoff/pending``. A second run of the same database with that row gave::
+
+   SIGNOFF OPEN northing_ecc_eco1 (not signed off): 29 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults
+
+and its record check compared 21 of 21 figures with ``runs/signoff.csv``. ``frozen`` kept ports, pins, pin order, outline and
 placement, and the goals passed: 7 cells added (at most 7), none removed or
 moved, 91 nets rerouted (at most 100). Setup +6.4 ps at SS in func (+13.6 ps
 in release 1.0, the difference being the AO31 on the store decision), hold

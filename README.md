@@ -24,10 +24,10 @@ release 1.0 database (flow variant `eco1`, run `eco1`, commit `5485701`,
 `eco/control_scrub_log_mask.patch`, applied to a copy under `build/eco1`.
 Seven cells were added by name beside their loads, no release 1.0 cell moved,
 and 91 nets were routed again. Release 1.1 is **not signed off**: `signoff
-run signoff/northing_ecc_eco1.toml` passed 28 checks and failed `equiv` on
-one register of the write encoder, which the ECO does not touch and which
-stays undecided against the resynthesized patched RTL (row in
-`signoff/pending`). Every project check passes on the ECO database, and its
+run signoff/northing_ecc_eco1.toml` gives **SIGNOFF OPEN**, with 29 checks
+passing and `equiv` open on one register of the write encoder, which the ECO
+does not touch and which stays undecided against the resynthesized patched
+RTL (row in `signoff/pending`, run `eco1-open`). Every project check passes on the ECO database, and its
 hand-off views were built and read back. A clean `make signoff
 SIGNOFF_FLAGS=--release`, which builds release 1.0 and the ECO from an empty
 build folder, has not been run for release 1.1.
@@ -80,7 +80,7 @@ from the project check named.
 | equivalence with the synthesized netlist | every point proved | passes | 13,221 of 13,222 registers proved, `u_write.w2_line[518]` undecided (pending) | `equiv` |
 | scan shift through every chain | every chain | 18 of 18 chains (816 to 817, 117 and 10 flops) | 18 of 18 chains, chain 11 at 818 flops | `scripts/scan_shift_sim.py` |
 | four-state reset | no unknown control output | passes | passes on the resynthesized patched netlist | `scripts/reset_x_check.py` |
-| full sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF FAIL on `equiv` alone before its pending row (28 checks pass); SIGNOFF OPEN with it | `signoff run` |
+| full sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF OPEN: 29 checks pass, `equiv` open (run `eco1-open`) | `signoff run` |
 
 ## Tools
 
