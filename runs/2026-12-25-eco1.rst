@@ -223,3 +223,7 @@ What was not checked or stays open:
   counted as dropped, bit not reset, decision 48 cycles late, a change of
   the bit stopping the scrubber, bit not readable, decisions out of order)
   each failed the bench; they are not kept in the repository.
+
+CI (``.ci/run``) from a fresh clone of commit ``9e122a2`` with an empty HOME
+exited 0 in 1,753 s, with the bench, coverage and mutants of both
+configurations and the placement fault test (28 of 28 cases).
