@@ -9,11 +9,11 @@ THREADS ?= 8
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: help model model-python model-murphi design bench mutants function ci early check-placement \
-	check-placement-faults vt-share reset-check \
+	check-placement-faults equiv-rest-faults vt-share reset-check \
 	signoff signoff-run signoff-scripts
 
 help:
-	@echo "targets: model bench mutants synth floorplan place cts route final early check-placement check-placement-faults reset-check ci signoff handoff handoff-check"
+	@echo "targets: model bench mutants synth floorplan place cts route final early check-placement check-placement-faults equiv-rest-faults reset-check ci signoff handoff handoff-check"
 
 # design.json follows the RTL file list
 design: design.json
@@ -53,6 +53,9 @@ check-placement: place
 check-placement-faults: place
 	$(PYTHON) tests/check_placement_faults.py --results $(FLOW_RESULTS) --scratch $(BUILD)/checks/placement_faults
 
+equiv-rest-faults:
+	$(PYTHON) tests/equiv_rest_check_faults.py
+
 vt-share: place
 	$(PYTHON) scripts/check_vt_share.py $(FLOW_RESULTS)/3_place.odb
 
@@ -61,7 +64,7 @@ reset-check: synth
 
 # the continuous-integration run, with bench, coverage and mutants of release 1.0 and of the
 # release 1.1 ECO
-ci: model-python function eco-function early check-placement check-placement-faults vt-share reset-check
+ci: model-python function eco-function early check-placement check-placement-faults equiv-rest-faults vt-share reset-check
 
 # Full sign-off from a clean checkout: the flow to GDS for release 1.0, the ECO of release 1.1 on
 # it, the sign-off command on both, then the project's own checks of the targets that the command
@@ -85,6 +88,7 @@ ECO_OWN_CHECKS = \
 	"ECO clock trunk|$(PYTHON) scripts/trunk_report.py --odb $(ECO_FINAL_ODB) --spef-dir $(ECO_SIGNOFF_OUT)/parasitics --out $(BUILD)/trunk/eco1/trunk_report.txt" \
 	"ECO idle power|$(PYTHON) scripts/power_check.py --odb $(ECO_FINAL_ODB) --design $(ECO_DESIGN) --work $(BUILD)/power/eco1" \
 	"ECO scan shift|$(PYTHON) scripts/scan_shift_sim.py $(ECO_FINAL_ODB) --work $(BUILD)/checks/scan_shift_eco1" \
+	"ECO equivalence, open points|$(PYTHON) scripts/equiv_rest_check.py $(ECO_SIGNOFF_OUT)/equiv" \
 	"ECO four-state reset|$(PYTHON) scripts/reset_x_check.py --require-netlist --design $(ECO_DESIGN) --netlist $(ECO_RESULTS)/1_2_yosys.v --work $(BUILD)/checks/reset_x_eco1"
 
 signoff: final eco-final
