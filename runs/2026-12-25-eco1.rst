@@ -185,7 +185,44 @@ in ``signoff/pending``. A second run of the same database with that row gave::
 
    SIGNOFF OPEN northing_ecc_eco1 (not signed off): 29 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults
 
-and its record check compared 21 of 21 figures with ``runs/signoff.csv``. ``frozen`` kept ports, pins, pin order, outline and
+and its record check compared 21 of 21 figures with ``runs/signoff.csv``.
+
+The undecided register
+~~~~~~~~~~~~~~~~~~~~~~
+
+The check's command line (``equiv/abc.log.cmd``) runs ABC as
+``&fraig -x -C 50000; &sat -a -z -C 50000`` on one miter of every point. A
+run with ``patience = 4`` (``--only equiv``, 1 min 48 s) wrote the same
+command line, so the conflict limit is fixed. The miter that the check leaves
+after its own proof (``equiv/abc.rest.aig``) has 15,109 inputs, 13,169
+outputs and 205 AND nodes in 18 levels, with one output not constant. On that
+file, ABC's ``&sat`` proved every output constant 0 in 2.1 s at 200,000
+conflicts and in 1.4 s at 1,000,000, and a BDD of the live output
+(``collapse``) was constant 0 in 0.8 s. The two netlists agree on that
+register, and the open item is the check's fixed limit on a parity cone whose
+two sides are grouped differently. The row in ``signoff/pending`` is therefore
+a ``tool:`` row, and ``scripts/equiv_rest_check.py`` stands in for it: after
+each sign-off of the ECO it reads that miter, the open points and the
+counterexamples, requires every open point to be undecided (never a
+difference) with one live output each, and proves each live output constant 0
+by SAT at 1,000,000 conflicts and by BDD. ``tests/equiv_rest_check_faults.py``
+runs it on 13 small cases (parity trees in opposite orders, equal and
+unequal, each prover alone, a difference line, counts that disagree, a
+counterexample, a missing or unreadable miter, an output constant 1), and
+each bad case fails.
+
+With the ``tool:`` row, a sign-off of the same database at commit
+``598f84c`` (run ``eco1-tool``) gave::
+
+   SIGNOFF OPEN northing_ecc_eco1 (not signed off): 29 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults
+
+with ``record`` at 21 of 21, and ``equiv_rest_check.py`` passed on its
+``equiv`` folder.
+
+Other checks
+~~~~~~~~~~~~
+
+``frozen`` kept ports, pins, pin order, outline and
 placement, and the goals passed: 7 cells added (at most 7), none removed or
 moved, 91 nets rerouted (at most 100). Setup +6.4 ps at SS in func (+13.6 ps
 in release 1.0, the difference being the AO31 on the store decision), hold

@@ -31,3 +31,4 @@ eco1-3,2026-12-25,024a94a,release 1.1 ECO with two router passes,,,,,326,19673,4
 eco1-6,2026-12-25,33d437f,release 1.1 ECO with the rules off the nets for the route,6.40,0,4.04,0,0,19673,48967,2026-12-25-eco1.rst,SIGNOFF FAIL on equiv (1 register undecided) and nets_rerouted 112 > 100: 76 rule nets written back at default width
 eco1,2026-12-25,5485701,release 1.1 ECO on the release-3 database: edit route swaps final and sign-off,6.39,0,4.00,0,0,19673,48967,2026-12-25-eco1.rst,SIGNOFF FAIL on equiv alone (1 of 13222 registers undecided; pending); 7 cells added 0 moved 91 nets rerouted; 0 router markers; own checks pass; ECO 23 min against 58
 eco1-open,2026-12-25,9e122a2,sign-off of the eco1 database with the equiv row pending,6.39,0,4.00,0,0,19673,48967,2026-12-25-eco1.rst,SIGNOFF OPEN: 29 passed; open: equiv; record 21 of 21
+eco1-tool,2026-12-25,598f84c,sign-off of the eco1 database with the equiv row as a tool row,6.39,0,4.00,0,0,19673,48967,2026-12-25-eco1.rst,SIGNOFF OPEN: 29 passed; open: equiv (tool: ABC conflict limit fixed at 50000); equiv_rest_check proves the one open point by SAT at 1e6 conflicts and BDD; record 21 of 21

@@ -27,7 +27,12 @@ and 91 nets were routed again. Release 1.1 is **not signed off**: `signoff
 run signoff/northing_ecc_eco1.toml` gives **SIGNOFF OPEN**, with 29 checks
 passing and `equiv` open on one register of the write encoder, which the ECO
 does not touch and which stays undecided against the resynthesized patched
-RTL (row in `signoff/pending`, run `eco1-open`). Every project check passes on the ECO database, and its
+RTL. The command's equivalence proof stops at a fixed 50,000 conflicts, and
+that register's miter, a parity cone grouped differently on the two sides,
+needs more: it is constant 0 by SAT at 1,000,000 conflicts and by BDD.
+`scripts/equiv_rest_check.py` makes that proof after each ECO sign-off and
+stands in for the item, which is a `tool:` row in `signoff/pending` (run
+`eco1-tool`, commit `598f84c`). Every project check passes on the ECO database, and its
 hand-off views were built and read back. A clean `make signoff
 SIGNOFF_FLAGS=--release`, which builds release 1.0 and the ECO from an empty
 build folder, has not been run for release 1.1.
@@ -77,7 +82,7 @@ from the project check named.
 | static IR drop | at most 2% per rail | 1.44% on VDD (10.1 mV), 1.29% on VSS (9.0 mV), at the buffer SRAMs (estimate) | 1.44% on VDD, 1.29% on VSS (estimate) | `ir` |
 | DRC, LVS | no class beyond a stock block's | pass (deck on 47 of 234 windows; LVS traces metal to pins) | pass | `drc`, `lvs` |
 | register correspondence | every register proved | 13,062 of 13,221 next states proved, 159 on random cycles, every output and macro input proved | 13,062 of 13,222 proved, 160 on random cycles, every output and macro input proved | `rtl` |
-| equivalence with the synthesized netlist | every point proved | passes | 13,221 of 13,222 registers proved, `u_write.w2_line[518]` undecided (pending) | `equiv` |
+| equivalence with the synthesized netlist | every point proved | passes | 13,221 of 13,222 registers proved; `u_write.w2_line[518]` undecided at the command's conflict limit (tool row), proved by SAT at 1,000,000 conflicts and by BDD | `equiv`, `scripts/equiv_rest_check.py` |
 | scan shift through every chain | every chain | 18 of 18 chains (816 to 817, 117 and 10 flops) | 18 of 18 chains, chain 11 at 818 flops | `scripts/scan_shift_sim.py` |
 | four-state reset | no unknown control output | passes | passes on the resynthesized patched netlist | `scripts/reset_x_check.py` |
 | full sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF OPEN: 29 checks pass, `equiv` open (run `eco1-open`) | `signoff run` |
@@ -90,12 +95,18 @@ off. It also needs OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7),
 Yosys with the slang front end, OpenROAD, Verilator, Icarus Verilog, KLayout,
 Python 3 with pytest, and rumur for `make model`.
 
+Where the command can't serve the design, the item stays open in
+`signoff/pending` with a reason that starts with `tool:`, and a project check
+stands in for it. There is one: the command's equivalence proof runs ABC at a
+fixed limit of 50,000 conflicts, which leaves one register of release 1.1
+undecided, and `scripts/equiv_rest_check.py` proves what it leaves.
+
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference-model tests, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0 and for the release 1.1 ECO, synthesis through placement with global route, `signoff run --early` on the placed database, the placement check and its fault test, the SLVT share and the four-state reset check |
-| `make signoff` | everything from a clean checkout: the flow to GDS for release 1.0, the release 1.1 ECO on its database, `signoff run` in full on both configurations, then the project's own checks on both databases (utilization and floorplan, SLVT share, clock trunk, idle power, scan shift, four-state reset); it fails if any part fails |
+| `make ci` | the test command: reference-model tests, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0 and for the release 1.1 ECO, synthesis through placement with global route, `signoff run --early` on the placed database, the placement check and its fault test, the equivalence-point check's fault test, the SLVT share and the four-state reset check |
+| `make signoff` | everything from a clean checkout: the flow to GDS for release 1.0, the release 1.1 ECO on its database, `signoff run` in full on both configurations, then the project's own checks on both databases (utilization and floorplan, SLVT share, clock trunk, idle power, scan shift, four-state reset, and for the ECO the equivalence points that the command leaves undecided); it fails if any part fails |
 | `make eco-source`, `make eco-bench`, `make eco-function` | the patched copy of the RTL and testbench in `build/eco1`, and its bench, coverage and mutants |
 | `make eco-edit`, `make eco-route`, `make eco-extract`, `make eco-repair`, `make eco-final` | the release 1.1 ECO by stage (flow variant `eco1`): hand edits and incremental global route, detailed route of the changed nets, extraction and timing of the changed paths, threshold swaps, fill and GDS |
 | `make model` | reference-model tests and both Murphi models (outside CI) |
@@ -103,6 +114,7 @@ Python 3 with pytest, and rumur for `make model`.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make swap`, `make final` | the flow by stage into `build/flow`; a stage reruns only when the content of its inputs changes |
 | `make signoff SIGNOFF_FLAGS=--release`, `make signoff-run SIGNOFF_FLAGS=--record` | the release run, and a run that writes `runs/signoff.csv`; the command takes the two flags only in separate runs |
 | `make early`, `make check-placement`, `make vt-share`, `make reset-check` | the checks that CI runs on the placed database and the netlist |
+| `make equiv-rest-faults` | the check of undecided equivalence points on 13 small miters and point lists, good and bad; it fails if a case comes out otherwise |
 | `make check-placement-faults` | the placement check on copies of the placed database and the flow settings, each with one fault planted; it fails if a fault goes unreported |
 | `make handoff`, `make handoff-check` | the release 1.1 hand-off views of the ECO database (GDS, abstract LEF, a Liberty model for each corner, netlist, SPEF, SDC for each mode) into `build/handoff/eco1/`, and their read-back against the block's own port timing |
 | `make handoff-1.0`, `make handoff-check-1.0` | the same for the release 1.0 database, into `build/handoff/base/` (built from release-3, `runs/2026-12-25-release-3.rst`) |
@@ -120,11 +132,11 @@ sessions, and is created empty otherwise.
 | `macros/` | behavioural models of the two SRAM macros, with the ports of their LEF |
 | `tb/` | the self-checking top-level testbench, twelve runs in `tb/plusargs.txt` |
 | `model/` | Python reference model, poison-signature search, vector generators, Murphi models |
-| `tests/cases/` | vectors generated by the reference model |
+| `tests/` | vectors generated by the reference model (`cases/`), and the fault tests of the placement and equivalence-point checks |
 | `flow/` | ORFS settings, constraints by mode, floorplan, pin, power-grid, scan, clock-trunk and report scripts |
 | `signoff/` | the locked limits, the sign-off configurations of release 1.0 and of the release 1.1 ECO, their shared settings and the open items |
 | `eco/` | the release 1.1 patch of the RTL and testbench, and the ECO's scripts and make file |
-| `scripts/` | project checks (placement, scan shift, four-state reset, SLVT share, clock trunk, idle power), stage stamps, layout picture |
+| `scripts/` | project checks (placement, scan shift, four-state reset, SLVT share, clock trunk, idle power, undecided equivalence points), stage stamps, layout picture |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review (`design_review.rst`) |
 | `runs/` | run table (`runs.csv`), a record of each deciding run, layout pictures |
 
@@ -140,8 +152,11 @@ sessions, and is created empty otherwise.
   from an empty build folder; its figures come from the sign-off of an ECO
   built on the release-3 database.
 - `equiv` of release 1.1 leaves `u_write.w2_line[518]` undecided against the
-  resynthesized patched RTL (`signoff/pending`); `rtl` passes it on random
-  cycles, as it does 159 other registers of release 1.0.
+  resynthesized patched RTL at the command's fixed conflict limit (`tool:`
+  row in `signoff/pending`). `scripts/equiv_rest_check.py` proves its miter
+  constant 0, and `rtl` passes the register on random cycles, as it does 159
+  other registers of release 1.0. Release 1.1 stays SIGNOFF OPEN until the
+  command decides it.
 - Release 1.1 puts `CONTROL[1]` into chain 11, which is then 818 flops and
   not inverted; the placement check holds the ECO database to release 1.0's
   chains with that one register added, in place of the balance rule.
