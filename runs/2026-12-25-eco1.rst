@@ -200,7 +200,14 @@ file, ABC's ``&sat`` proved every output constant 0 in 2.1 s at 200,000
 conflicts and in 1.4 s at 1,000,000, and a BDD of the live output
 (``collapse``) was constant 0 in 0.8 s. The two netlists agree on that
 register, and the open item is the check's fixed limit on a parity cone whose
-two sides are grouped differently. The row in ``signoff/pending`` is therefore
+two sides are grouped differently.
+
+The remapping comes from the change itself. Release 1.0's RTL, synthesized
+again from two other folders, gave release 1.0's netlist line for line apart
+from the source paths in its attributes (48,960 cells), while the patched RTL
+gave 48,482 cells from the project's own ``rtl`` folder as from
+``build/eco1/source``. No setting of the same flow keeps the unchanged logic
+as release 1.0 mapped it. The row in ``signoff/pending`` is therefore
 a ``tool:`` row, and ``scripts/equiv_rest_check.py`` stands in for it: after
 each sign-off of the ECO it reads that miter, the open points and the
 counterexamples, requires every open point to be undecided (never a
