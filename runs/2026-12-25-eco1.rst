@@ -206,8 +206,8 @@ The remapping comes from the change itself. Release 1.0's RTL, synthesized
 again from two other folders, gave release 1.0's netlist line for line apart
 from the source paths in its attributes (48,960 cells), while the patched RTL
 gave 48,482 cells from the project's own ``rtl`` folder as from
-``build/eco1/source``. No setting of the same flow keeps the unchanged logic
-as release 1.0 mapped it. The row in ``signoff/pending`` is therefore
+``build/eco1/source``. ABC maps the flattened design in one pass, so a
+change in the log and the registers can remap logic far from it. The row in ``signoff/pending`` is therefore
 a ``tool:`` row, and ``scripts/equiv_rest_check.py`` stands in for it: after
 each sign-off of the ECO it reads that miter, the open points and the
 counterexamples, requires every open point to be undecided (never a
