@@ -271,3 +271,6 @@ What was not checked or stays open:
 CI (``.ci/run``) from a fresh clone of commit ``9e122a2`` with an empty HOME
 exited 0 in 1,753 s, with the bench, coverage and mutants of both
 configurations and the placement fault test (28 of 28 cases).
+CI from a fresh clone of commit ``30fa89b`` with an empty HOME exited 0 in
+1,605 s, with the same steps and the stand-in check's fault test (13 of 13
+cases as expected).
