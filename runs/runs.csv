@@ -32,3 +32,5 @@ eco1-6,2026-12-25,33d437f,release 1.1 ECO with the rules off the nets for the ro
 eco1,2026-12-25,5485701,release 1.1 ECO on the release-3 database: edit route swaps final and sign-off,6.39,0,4.00,0,0,19673,48967,2026-12-25-eco1.rst,SIGNOFF FAIL on equiv alone (1 of 13222 registers undecided; pending); 7 cells added 0 moved 91 nets rerouted; 0 router markers; own checks pass; ECO 23 min against 58
 eco1-open,2026-12-25,9e122a2,sign-off of the eco1 database with the equiv row pending,6.39,0,4.00,0,0,19673,48967,2026-12-25-eco1.rst,SIGNOFF OPEN: 29 passed; open: equiv; record 21 of 21
 eco1-tool,2026-12-25,598f84c,sign-off of the eco1 database with the equiv row as a tool row,6.39,0,4.00,0,0,19673,48967,2026-12-25-eco1.rst,SIGNOFF OPEN: 29 passed; open: equiv (tool: ABC conflict limit fixed at 50000); equiv_rest_check proves the one open point by SAT at 1e6 conflicts and BDD; record 21 of 21
+release-4,2026-12-25,30fa89b,clean make signoff --release of both configurations from an empty build folder,13.57,0,3.99,0,0,19673,48960,2026-12-25-release-4.rst,northing_ecc SIGNOFF PASS with --release; own checks pass; figures equal release-3 (2 h 45 min for the whole target on this machine)
+release-4-eco1,2026-12-25,30fa89b,release 1.1 ECO and its sign-off in the same make signoff --release,6.39,0,4.00,0,0,19673,48967,2026-12-25-release-4.rst,northing_ecc_eco1 SIGNOFF FAIL with --release on equiv alone (the tool row; signoff 1.6d runs the same ABC limit); 29 passed; own checks pass incl. the equiv stand-in; figures equal eco1; make signoff exits non-zero

@@ -32,16 +32,24 @@ that register's miter, a parity cone grouped differently on the two sides,
 needs more: it is constant 0 by SAT at 1,000,000 conflicts and by BDD.
 `scripts/equiv_rest_check.py` makes that proof after each ECO sign-off and
 stands in for the item, which is a `tool:` row in `signoff/pending` (run
-`eco1-tool`, commit `598f84c`). Every project check passes on the ECO database, and its
-hand-off views were built and read back. A clean `make signoff
-SIGNOFF_FLAGS=--release`, which builds release 1.0 and the ECO from an empty
-build folder, has not been run for release 1.1.
+`eco1-tool`, commit `598f84c`). One `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout at commit `30fa89b`, with an empty build folder, built
+release 1.0 and the ECO and signed off both (run `release-4`, 2 h 45 min,
+`runs/2026-12-25-release-4.rst`): **SIGNOFF PASS** for `northing_ecc`, and
+**SIGNOFF FAIL** for `northing_ecc_eco1` on `equiv` alone, since the release
+bars accept no open row, a `tool:` row included; sign-off version 1.6d runs
+the same proof and leaves the same register undecided, so the target exits
+non-zero. Every project check passed on both databases, the stand-in
+included, and every recorded figure equals that of runs `release-3` and
+`eco1`. The hand-off views of both databases were built and read back.
 
 Release 1.0 is signed off. One `make signoff SIGNOFF_FLAGS=--release` from a
 clean checkout at commit `11633cc`, with an empty build folder, ran every
 stage to GDS and gave **SIGNOFF PASS** for `northing_ecc` in func and shift
 at SS, TT and FF, and the project's own checks passed on the same database
-(run `release-3`, 3 h 22 min, `runs/2026-12-25-release-3.rst`). The
+(run `release-3`, 3 h 22 min, `runs/2026-12-25-release-3.rst`), and the
+release run `release-4` at commit `30fa89b` gave it again with equal
+figures. The
 commits since change no release 1.0 flow input (`rtl/`, `tb/`, `macros/`,
 `flow/config.mk`, `flow/constraints/` and `flow/scripts/` are locked), and
 a sign-off run of the same database at commit `75d1432` with `--record` gave
@@ -85,7 +93,7 @@ from the project check named.
 | equivalence with the synthesized netlist | every point proved | passes | 13,221 of 13,222 registers proved; `u_write.w2_line[518]` undecided at the command's conflict limit (tool row), proved by SAT at 1,000,000 conflicts and by BDD | `equiv`, `scripts/equiv_rest_check.py` |
 | scan shift through every chain | every chain | 18 of 18 chains (816 to 817, 117 and 10 flops) | 18 of 18 chains, chain 11 at 818 flops | `scripts/scan_shift_sim.py` |
 | four-state reset | no unknown control output | passes | passes on the resynthesized patched netlist | `scripts/reset_x_check.py` |
-| full sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF OPEN: 29 checks pass, `equiv` open (run `eco1-open`) | `signoff run` |
+| full sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS with the release bars (runs `release-3` and `release-4`) | SIGNOFF OPEN: 29 checks pass, `equiv` open (run `eco1-tool`); with the release bars SIGNOFF FAIL on `equiv` alone (run `release-4`) | `signoff run` |
 
 ## Tools
 
@@ -148,15 +156,13 @@ sessions, and is created empty otherwise.
 - The release 1.0 ECO stage routes every signal net again from its global
   route; its scripts are locked with release 1.0. The release 1.1 ECO routes
   only the nets that it changed (`runs/2026-12-25-eco1.rst`).
-- Release 1.1 has not had a clean `make signoff SIGNOFF_FLAGS=--release`
-  from an empty build folder; its figures come from the sign-off of an ECO
-  built on the release-3 database.
 - `equiv` of release 1.1 leaves `u_write.w2_line[518]` undecided against the
   resynthesized patched RTL at the command's fixed conflict limit (`tool:`
   row in `signoff/pending`). `scripts/equiv_rest_check.py` proves its miter
   constant 0, and `rtl` passes the register on random cycles, as it does 159
   other registers of release 1.0. Release 1.1 stays SIGNOFF OPEN until the
-  command decides it.
+  command decides it, and with `--release` that row fails the run (run
+  `release-4`), so `make signoff SIGNOFF_FLAGS=--release` exits non-zero.
 - Release 1.1 puts `CONTROL[1]` into chain 11, which is then 818 flops and
   not inverted; the placement check holds the ECO database to release 1.0's
   chains with that one register added, in place of the balance rule.
