@@ -81,7 +81,10 @@ The ``equiv`` line of the second run::
 
 Version 1.6d of the command runs the same proof as before (``&fraig -x -C
 50000; &sat -a -z -C 50000`` in its ``abc.log.cmd``) and leaves the same
-register undecided, so the ``tool:`` row stands after this retry. Without
+register undecided, so the ``tool:`` row stands after this retry. A run of
+``equiv`` alone on the same database, from a configuration that includes
+``signoff/northing_ecc_eco1.toml`` and sets ``patience = 16``, printed the same
+ABC command line (still ``-C 50000``) and the same undecided register. Without
 ``--release`` the same run gives SIGNOFF OPEN (run ``eco1-tool``); with it, an
 open row fails. The stand-in check printed::
 
