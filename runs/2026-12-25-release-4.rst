@@ -131,6 +131,15 @@ at SS (release 1.0: 40.1 and 20.0 ps), and the host inputs read -0.2 ps of hold 
 as in release-3. At TT the read-back only confirms that every group is
 timed.
 
+CI
+--
+
+``.ci/run`` from a fresh clone of commit ``8d01616`` with an empty HOME, on
+this machine, exited 0 in 903 s: function checks of both configurations
+(SIGNOFF PARTIAL, 5 of 5 each), the flow through placement with
+``signoff run --early``, the placement fault test (28 of 28 cases as
+expected) and the equivalence stand-in's fault test (13 of 13).
+
 Open
 ----
 
