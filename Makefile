@@ -41,6 +41,7 @@ function: design.json
 include flow/flow.mk
 include flow/handoff.mk
 include eco/eco.mk
+include flow/r12/r12.mk
 
 # placed database against the constraints, taps and the floorplan and scan targets
 early: place
@@ -62,9 +63,10 @@ vt-share: place
 reset-check: synth
 	$(PYTHON) scripts/reset_x_check.py --require-netlist
 
-# the continuous-integration run, with bench, coverage and mutants of release 1.0 and of the
-# release 1.1 ECO
-ci: model-python function eco-function early check-placement check-placement-faults equiv-rest-faults vt-share reset-check
+# The continuous-integration run: bench, coverage and mutants of release 1.0 and of the patched RTL of
+# releases 1.1 and 1.2, and the release 1.2 flow through placement with its checks. Release 1.0's
+# placement left it to keep the run short, since every input of that flow is locked.
+ci: model-python function eco-function r12-early r12-check-placement r12-check-placement-faults equiv-rest-faults r12-vt-share r12-reset-check
 
 # Full sign-off from a clean checkout: the flow to GDS for release 1.0, the ECO of release 1.1 on
 # it, the sign-off command on both, then the project's own checks of the targets that the command
@@ -91,14 +93,36 @@ ECO_OWN_CHECKS = \
 	"ECO equivalence, open points|$(PYTHON) scripts/equiv_rest_check.py $(ECO_SIGNOFF_OUT)/equiv" \
 	"ECO four-state reset|$(PYTHON) scripts/reset_x_check.py --require-netlist --design $(ECO_DESIGN) --netlist $(ECO_RESULTS)/1_2_yosys.v --work $(BUILD)/checks/reset_x_eco1"
 
-signoff: final eco-final
-	@$(MAKE) --no-print-directory signoff-run; run=$$?; \
-	$(MAKE) --no-print-directory signoff-scripts; scripts=$$?; \
-	$(MAKE) --no-print-directory signoff-run-eco; eco_run=$$?; \
-	$(MAKE) --no-print-directory signoff-scripts-eco; eco_scripts=$$?; \
-	echo "signoff: command $$run, own checks $$scripts; ECO command $$eco_run, ECO own checks $$eco_scripts"; \
-	if [ $$run -ne 0 ] || [ $$scripts -ne 0 ] || [ $$eco_run -ne 0 ] || [ $$eco_scripts -ne 0 ]; then \
-	  echo "signoff: failed"; exit 1; fi
+# The three builds run side by side (make -j3 -k inside), and each signs off as soon as its database
+# is final. Detailed routes take turns through one lock, since two do not fit in memory at once. Each
+# part records its exit status, and the target fails at the end if any part failed or never ran.
+SIGNOFF_STATUS = $(BUILD)/signoff/status
+SIGNOFF_PARTS = signoff-base signoff-eco1 signoff-r12
+
+signoff:
+	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j3 -k $(SIGNOFF_PARTS); \
+	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) min"; \
+	failed=0; for part in $(SIGNOFF_PARTS); do \
+	  status=$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null || echo "not run, its build failed"); \
+	  echo "signoff: $$part $$status"; \
+	  [ "$$status" = "command 0, own checks 0" ] || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "signoff: failed"; exit 1; fi
+
+signoff-part = $(MAKE) --no-print-directory $(1); run=$$?; \
+	$(MAKE) --no-print-directory $(2); scripts=$$?; \
+	echo "command $$run, own checks $$scripts" > $(SIGNOFF_STATUS)/$@
+
+.PHONY: $(SIGNOFF_PARTS)
+signoff-base: final
+	@$(call signoff-part,signoff-run,signoff-scripts)
+
+signoff-eco1: eco-final
+	@$(call signoff-part,signoff-run-eco,signoff-scripts-eco)
+
+signoff-r12: r12-final
+	@$(call signoff-part,signoff-run-r12,signoff-scripts-r12)
 
 signoff-run: design.json
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)

@@ -4,8 +4,9 @@ Northing-ECC design review
 
 The plan was reviewed by working concrete cases through it and recomputing its
 budgets. Rows O, L and B come from the first review (ordinary operation,
-limits and mode changes, budgets), and rows F from a second review of the
-revised plan. A serious fault breaks the function or misses a target, and a
+limits and mode changes, budgets), rows F from a second review of the
+revised plan, and rows R from the review of the release 1.2 log region
+(specification, Floorplan, Log region), made on its first placements. A serious fault breaks the function or misses a target, and a
 minor one costs margin or diagnosis. Every fix is in the Northing-ECC
 specification or the Northing-ECC interface specification.
 
@@ -216,3 +217,62 @@ specification or the Northing-ECC interface specification.
      - Counters are indexed by subchannel (address bit 0), rank and device,
        and ``RANKS`` is chosen again from the first synthesis.
      - ``+test=log``, run record "Synthesis: cell count and RANKS"
+   * - R1
+     - The legalizer places a group's cells by packing them against the
+       region's nearest edge. In the second placement of the region, 6,426
+       of its 13,988 cells moved more than 10 um (up to 60.2 um), the middle
+       of the region was 3 to 25% full and its top and bottom rows 84 to 96%,
+       legalized wire grew by 37% against 2% in release 1.0, and placed
+       setup fell to -175.5 ps in the log.
+     - serious
+     - The region steers the global placement only. Its group is dissolved
+       before legalization and its box is kept as a property of the block,
+       which the placement check reads.
+     - run record "Release 1.2 log region" (attempts B and C), placement
+       check ``region log registers`` in CI
+   * - R2
+     - With the region's bottom edge 30% of its height under the log SRAM,
+       the write arbiter is pushed to (38, 54) um, and its one-cycle loop
+       from ``m2s_wr_valid`` through the FIFO's occupancy near x = 100 um
+       crosses the region twice, about 120 um of wire. Placed, it misses by
+       35.7 ps, and after the global-route repair it is the worst path.
+     - serious
+     - The bottom edge is raised to 20% of the height under the log SRAM,
+       which leaves the corridor south of the region, where the arbiter sat
+       in release 1.0, to the write path.
+     - run record "Release 1.2 log region" (attempt C2), sign-off
+       ``slack`` of ``northing_ecc_r12``
+   * - R3
+     - No placed gain on the log's paths: ``u_log.write_pointer`` at +76.1 ps
+       with the region against +82.2 ps in release 1.0, both with placement
+       parasitics.
+     - minor
+     - The gain is judged on the routed database against release 1.0's
+       +13.6 ps, and the release record gives both.
+     - run record "Release 1.2 log region", sign-off ``slack``
+   * - R4
+     - Gates that feed the log SRAM or a placer buffer never join the group:
+       after global placement 1,444 cells (140 um2) that feed only the log
+       were inside the region without being members.
+     - minor
+     - None. The membership rule only decides which cells the global
+       placement holds in the region, and the legalizer is free of the
+       group. Gates left out were placed beside their loads.
+     - placed figures in the run record "Release 1.2 log region"
+   * - R5
+     - The global placer counts the log SRAM and its halo as free space and
+       adds its pin-density allowance (249.1 um2) to the members, so it
+       reads the region 53.0% full against the planned 47%.
+     - minor
+     - None. The global placement converged in the region (overflow under
+       0.1), and the legalized region is 51.3% full.
+     - global placement log of attempt C
+   * - R6
+     - Two statements of the first text were false: new cells adopted by
+       position took in 60 gates that also feed other units, and two fixed
+       trunk buffers stand inside the region at (70.0, 93.3) um.
+     - minor
+     - The adoption step is gone with the group's release before
+       legalization, and the text no longer claims that the trunk stays
+       outside the region.
+     - this specification, Floorplan, Log region

@@ -749,6 +749,71 @@ Each SRAM input needs about 50 ps of hold, so write masks are tied for
 full-line writes and the hold buffers on the other inputs are counted in the
 area.
 
+Log region, release 1.2
+-----------------------
+
+In release 1.0 the placer spread the counters over the north-west quarter,
+46 by 63 um (the 10th to 90th percentile of their flops), while the log's
+decisions sit beside the log SRAM's pins in the middle of the die. Every
+worst setup path of release 1.0 runs from ``u_log.event_device`` through the
+read-out of the addressed counter to ``u_log.write_pointer``, ``log_count``
+or the dropped count, and crosses that spread twice. Release 1.2 places the
+log in a region built around the data flow. Events enter from the south,
+where R4 sits at the read path's west end, the log SRAM stands in the
+region's lower part, and the register block and the ring node read the log
+from the north.
+
+The region's cells are found from the netlist. Every register named
+``u_log`` is a member, and a gate joins when every load of its outputs is
+already a member, which takes in the counters' increment and zero logic, the
+counter read-out and the log's decisions. Gates that also feed another unit
+stay outside. The area is sized at the same standard-cell density as the rest
+of the core at the floorplan, which is the 54% starting utilization with the
+macros taken out::
+
+   d      = A_cells / (A_core - A_macro)
+   A_log  = A_members / d + A_log_SRAM
+   H_log  = A_log / W_log
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - release 1.2
+   * - standard cells at the floorplan, scan flops included
+     - 8,409.3 um2
+   * - core less macros
+     - 19,672.9 - 2,208.9 = 17,464.0 um2
+   * - density ``d``
+     - 48.2%
+   * - members, 12,921 cells (2,452 registers)
+     - 1,941.5 um2
+   * - region, members at ``d`` with the log SRAM (102.1 um2)
+     - 4,135 um2
+   * - width, height
+     - 44.01 x 93.96 um
+
+The edges are found by query. The west edge lies 2.16 um east of the buffer
+SRAMs' east edge, so that the buffer block's channel mouths stay free. The
+width of 44 um leaves 23 um at the east edge for R1 and the egress FIFO at
+their pins. The bottom edge lies 20% of the height below the log SRAM's
+bottom, which leaves a corridor between the region and the read path for the
+write arbiter, whose one-cycle loop runs from the host pins in the west to
+the FIFO's occupancy in the east, and the top edge about 15 um below the
+core's north edge for the write path's north band and the ring node. The
+region runs from (53.514, 58.860) to (97.524, 152.820) um. With the log's
+decisions at the SRAM's pins, no counter is more than about 88 um away in
+Manhattan distance, against about 117 um in release 1.0. Two fixed cells of
+the clock trunk (the log SRAM's clock branch) stand inside it.
+
+The region steers the global placement only. The legalizer places a group's
+cells by packing them against the region's nearest edge, which left the
+middle of a trial region empty and raised legalized wire by 37%, so the
+group is dissolved before legalization and its box is kept as the block
+property ``log_region``. From there on nothing holds other cells out of the
+box, and the placement check holds the log's registers to it.
+
 Sizes and margins
 =================
 

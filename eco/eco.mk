@@ -82,7 +82,7 @@ eco-route: eco-edit
 	  cp $(ECO_RESULTS)/5_0_eco1_start.sdc $(ECO_RESULTS)/5_1_eco1_grt.sdc && \
 	  for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
 	    echo "eco-route: attempt $$attempt, $$(wc -l < $(ECO_REROUTE)) pins added"; \
-	    if $(ECO_FLOW_MAKE) NUM_CORES=$(ECO_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/eco/eco1_route.tcl RUN_LOG_NAME_STEM=5_2_eco1_route_$$attempt \
+	    if $(ROUTE_LOCK) $(ECO_FLOW_MAKE) NUM_CORES=$(ECO_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/eco/eco1_route.tcl RUN_LOG_NAME_STEM=5_2_eco1_route_$$attempt \
 	         ECO_INPUT=5_1_eco1_grt ECO_INPUT_SDC=5_1_eco1_grt.sdc ECO_OUTPUT=5_2_eco1_route ECO_REROUTE=$(ECO_REROUTE) run; then \
 	      break; \
 	    fi; \
@@ -139,3 +139,10 @@ eco-final: eco-repair eco-synth
 	  $(ECO_FLOW_MAKE) NUM_CORES=$(ROUTE_CORES) do-gds && \
 	  $(STAGE) stamp eco1-final $(ECO_FINAL_INPUTS); \
 	fi
+
+# approach of the rerouted nets to the clock nets with a non-default rule, whose spacing the ECO
+# route relaxed to the layer's
+.PHONY: eco-ndr-spacing
+eco-ndr-spacing:
+	$(PYTHON) scripts/ndr_spacing.py --start $(ECO_BASE_RESULTS)/6_final.odb --final $(ECO_RESULTS)/6_final.odb \
+	  --out $(BUILD)/checks/ndr_spacing_eco1.txt

@@ -2,17 +2,27 @@ PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK = $(CURDIR)/build/flow
 FLOW_VARIANT ?= base
+# a release variant may bring its own configuration, which includes flow/config.mk, and its own
+# placement hooks
+FLOW_CONFIG ?= flow/config.mk
+FLOW_HOOKS ?=
+PLACE_HOOKS ?=
+SYNTH_SOURCE ?= design.json rtl
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/northing_ecc/$(FLOW_VARIANT)
 FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/northing_ecc/$(FLOW_VARIANT)
 # Results repeat exactly only at a fixed thread count: four up to the clock tree, eight for routing.
 FLOW_CORES ?= 4
 ROUTE_CORES ?= 8
 
+# Detailed routes and the routed ECO take turns through this lock, since two of them do not fit in
+# memory at once.
+ROUTE_LOCK = flock $(CURDIR)/build/route.lock
+
 # the platform sets DONT_USE_CELLS itself, so only the command line can extend it
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(FLOW_CORES) \
@@ -26,18 +36,18 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # a stage reruns when the content of its inputs changes, not their dates: when the
 # stamp matches, its results are touched so that the flow's own date rules keep them
 STAGE = $(PYTHON) scripts/stage.py
-SYNTH_INPUTS = design.json rtl flow/config.mk flow/constraints flow/scripts/core_area.tcl flow/scripts/synth_keep_flops.tcl FLOW_VARIANT=$(FLOW_VARIANT) "DONT_USE=$(FLOW_DONT_USE)"
+SYNTH_INPUTS = $(SYNTH_SOURCE) flow/config.mk flow/constraints flow/scripts/core_area.tcl flow/scripts/synth_keep_flops.tcl FLOW_VARIANT=$(FLOW_VARIANT) "DONT_USE=$(FLOW_DONT_USE)" $(FLOW_HOOKS)
 SCRIPTS = flow/scripts
 FLOORPLAN_INPUTS = build/stamps/synth-$(FLOW_VARIANT) flow/config.mk \
-	$(addprefix $(SCRIPTS)/,floorplan.tcl pdn.tcl post_floorplan.tcl scan_swap.tcl)
+	$(addprefix $(SCRIPTS)/,floorplan.tcl pdn.tcl post_floorplan.tcl scan_swap.tcl) $(FLOW_HOOKS)
 PLACE_INPUTS = build/stamps/floorplan-$(FLOW_VARIANT) flow/config.mk \
-	$(addprefix $(SCRIPTS)/,clock_trunk_place.tcl post_global_place.tcl scan_stitch.tcl post_detail_place.tcl place_report.tcl)
+	$(addprefix $(SCRIPTS)/,clock_trunk_place.tcl post_global_place.tcl scan_stitch.tcl post_detail_place.tcl place_report.tcl) $(FLOW_HOOKS) $(PLACE_HOOKS)
 CTS_INPUTS = build/stamps/place-$(FLOW_VARIANT) flow/config.mk flow/constraints \
-	$(addprefix $(SCRIPTS)/,clock_tree.tcl clock_balance.tcl post_cts.tcl)
-ROUTE_INPUTS = build/stamps/cts-$(FLOW_VARIANT) flow/config.mk $(SCRIPTS)/pre_global_route.tcl
-ECO_INPUTS = build/stamps/route-$(FLOW_VARIANT) $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/eco_route.tcl
-SWAP_INPUTS = build/stamps/eco-$(FLOW_VARIANT) $(SCRIPTS)/swap_extract.tcl $(SCRIPTS)/eco_swap.tcl
-FINAL_INPUTS = build/stamps/swap-$(FLOW_VARIANT) flow/config.mk $(SCRIPTS)/pre_final_report.tcl
+	$(addprefix $(SCRIPTS)/,clock_tree.tcl clock_balance.tcl post_cts.tcl) $(FLOW_HOOKS)
+ROUTE_INPUTS = build/stamps/cts-$(FLOW_VARIANT) flow/config.mk $(SCRIPTS)/pre_global_route.tcl $(FLOW_HOOKS)
+ECO_INPUTS = build/stamps/route-$(FLOW_VARIANT) $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/eco_route.tcl $(FLOW_HOOKS)
+SWAP_INPUTS = build/stamps/eco-$(FLOW_VARIANT) $(SCRIPTS)/swap_extract.tcl $(SCRIPTS)/eco_swap.tcl $(FLOW_HOOKS)
+FINAL_INPUTS = build/stamps/swap-$(FLOW_VARIANT) flow/config.mk $(SCRIPTS)/pre_final_report.tcl $(FLOW_HOOKS)
 
 synth:
 	@if $(STAGE) fresh synth-$(FLOW_VARIANT) $(SYNTH_INPUTS) && [ -f $(FLOW_OBJECTS)/core_area.mk ]; then \
@@ -88,7 +98,7 @@ route: cts
 	  echo "route: inputs unchanged"; touch $(FLOW_RESULTS)/5_*; \
 	else \
 	  rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* && \
-	  $(FLOW_MAKE) NUM_CORES=$(ROUTE_CORES) route && \
+	  $(ROUTE_LOCK) $(FLOW_MAKE) NUM_CORES=$(ROUTE_CORES) route && \
 	  $(STAGE) stamp route-$(FLOW_VARIANT) $(ROUTE_INPUTS); \
 	fi
 
@@ -101,7 +111,7 @@ eco: route
 	  rm -f $(FLOW_RESULTS)/6_* $(FLOW_RESULTS)/5_route_pre_swap.odb && \
 	  if [ ! -f $(FLOW_RESULTS)/5_route_pre_eco.odb ]; then cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_pre_eco.odb; fi && \
 	  $(FLOW_MAKE) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run && \
-	  $(FLOW_MAKE) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
+	  $(ROUTE_LOCK) $(FLOW_MAKE) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
 	  $(STAGE) stamp eco-$(FLOW_VARIANT) $(ECO_INPUTS); \
 	fi
 

@@ -226,6 +226,56 @@ With the ``tool:`` row, a sign-off of the same database at commit
 with ``record`` at 21 of 21, and ``equiv_rest_check.py`` passed on its
 ``equiv`` folder.
 
+Spacing to the clock wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because the ECO route relaxed every non-default rule to its layer's spacing,
+and sign-off's deck holds nets to the LEF's spacing only, the approach of the
+rerouted nets to the ruled clock wires was measured afterwards with
+``make eco-ndr-spacing`` (``scripts/ndr_spacing.py`` on the release-4
+databases, 15 s). It compares the wires of all 58,805 signal nets of the two
+final databases::
+
+   signal nets compared 58805; wires differ on 114: 31 rerouted, 7 new, 0 unwired, 0 removed, 53 rule, 23 via_rule
+   wires differ on 91 nets when vias are compared without their rule
+
+The 91 nets that ``frozen`` counts are the 38 whose shapes changed and 53
+ruled clock nets whose shapes are unchanged but whose M1 and M2 pin-access
+segments are written with the clock rule in release 1.1 and as ``TAPER`` in
+release 1.0. Only the 38 were measured, against every one of the 76 ruled
+clock nets (twice the LEF spacing on each layer):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Clock net
+     - Distance (um)
+     - Rule (um)
+     - LEF (um)
+   * - ``u_regs.scrub_log_mask_n`` (new)
+     - M5
+     - ``clk_always697_gates699``
+     - 0.024
+     - 0.048
+     - 0.024
+   * - ``_00369_``
+     - M3
+     - ``clknet_0_clk_always697_registers698``
+     - 0.126
+     - 0.036
+     - 0.018
+
+One net, ``u_regs.scrub_log_mask_n``, runs at the LEF spacing beside the
+always-on gate branch's M4 to M6 via stack at (78.42, 73.11) um, half the
+rule's spacing, for about 0.05 um. Every other changed net keeps at least
+0.126 um. The measurement covers wire segments and via metal on the same
+layer, edge to edge. It does not cover pins, cell shapes, cut layers or
+parallel-run and end-of-line rules, and timing and parasitics of that spot
+were not examined. Release 1.1 is not rebuilt for it; release 1.2 routes
+with every rule in force.
+
 Other checks
 ~~~~~~~~~~~~
 

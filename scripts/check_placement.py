@@ -26,6 +26,8 @@ CLOCK_MIDDLE = 10.0
 CHAIN_CLOCKS = ["core_clk"] * 16 + ["ring_clk", "ref_clk"]
 MAX_CHAIN = 100000
 PHYSICAL = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP")
+REGION_FILL = (0.45, 0.62)
+REGION_REACH = 2.16
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTING = re.compile(r"^(INV|CKINV)")
 
@@ -185,6 +187,47 @@ def check_keepouts(block, settings):
                 intrusions.append(f"{inst.getName()} has {rows_in} rows and {len(cells_in)} cells in its keep-out"
                                   f"{', ' + cells_in[0] if cells_in else ''}")
     report("keep-out", intrusions, f"no row and none of {len(cells)} placed cells in a macro's keep-out")
+
+
+# regions
+
+def check_regions(block, names):
+    unit = block.getDbUnitsPerMicron()
+    shapes = {}
+    for name in names:
+        found = odb.dbStringProperty.find(block, name + "_region")
+        if found is None:
+            report(f"region {name}", [f"no {name}_region property, so the region was never made"], "")
+            continue
+        shapes[name] = tuple(int(value) for value in found.getValue().split()[:4])
+    if len(shapes) == len(names):
+        report("regions", [], f"{len(names)} planned: {', '.join(names) or 'none'}")
+    reach = round(REGION_REACH * unit)
+    for name, shape in shapes.items():
+        registers = [inst for inst in block.getInsts() if inst.getName().startswith(f"u_{name}.")
+                     and inst.getMaster().isSequential() and inst.isPlaced()]
+        outside = [inst.getName() for inst in registers
+                   if not (shape[0] - reach <= inst.getBBox().xMin() and inst.getBBox().xMax() <= shape[2] + reach
+                           and shape[1] - reach <= inst.getBBox().yMin() and inst.getBBox().yMax() <= shape[3] + reach)]
+        report(f"region {name} registers", [f"{len(outside)} of {len(registers)} registers outside, {outside[0]}"]
+               if outside or not registers else ([] if registers else ["no register of the unit"]),
+               f"{len(registers)} registers within {REGION_REACH} um of the box")
+        free = (shape[2] - shape[0]) * (shape[3] - shape[1])
+        filled = 0
+        for inst in block.getInsts():
+            if not overlap(box(inst.getBBox()), shape):
+                continue
+            cell = box(inst.getBBox())
+            common = (min(cell[2], shape[2]) - max(cell[0], shape[0])) * (min(cell[3], shape[3]) - max(cell[1], shape[1]))
+            if inst.getMaster().isBlock():
+                free -= common
+            elif not inst.getMaster().getType().startswith(PHYSICAL):
+                filled += common
+        filled = filled / free if free else 0
+        judge(f"region {name} fill", REGION_FILL[0] <= filled <= REGION_FILL[1],
+              f"{100 * filled:.1f}% of {free / unit / unit:.1f} um2 free of macros in "
+              f"({shape[0] / unit:.3f}, {shape[1] / unit:.3f}) to ({shape[2] / unit:.3f}, {shape[3] / unit:.3f})",
+              f"planned {100 * REGION_FILL[0]:.0f} to {100 * REGION_FILL[1]:.0f}%")
 
 
 # pins
@@ -354,6 +397,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="floorplan database of the same run")
     parser.add_argument("--start", help="start database of an ECO: its chains must be kept, in place of balance")
     parser.add_argument("--added", nargs="*", default=[], help="flops that the ECO adds to the chains")
+    parser.add_argument("--region", action="append", default=[], help="a planned placement region, by name")
     try:
         args = parser.parse_args()
     except SystemExit as stop:
@@ -375,7 +419,7 @@ def main():
         report("setup", ["the start database could not be read, so its chains were not compared"], "")
 
     for step, arguments in ((check_floorplan, (block, plan)), (check_macros, (block,)),
-                            (check_keepouts, (block, settings)), (check_pins, (block,)),
+                            (check_keepouts, (block, settings)), (check_regions, (block, args.region)), (check_pins, (block,)),
                             (check_routing, (block, settings)), (check_scan, (block, start, args.added))):
         try:
             step(*arguments)

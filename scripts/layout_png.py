@@ -30,6 +30,8 @@ foreach inst [$block getInsts] {
   } elseif {[string match ICG* [$master getName]] || [regexp {^(clk|clkbuf)|_clock[0-9]*$|_delay_} [$inst getName]]} {
     set unit clock
   } elseif {[regexp {^(u_[a-z]+)[./]} [$inst getName] -> unit]} {
+  } elseif {[$inst getGroup] ne "NULL"} {
+    set unit u_[[$inst getGroup] getName]
   } elseif {[$master isCore] && ![$master isFiller] && ![string match TAPCELL* [$master getName]]} {
     set unit other
   } else {

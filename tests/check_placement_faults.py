@@ -190,6 +190,20 @@ def scrub_north(block):
     move_pin(block, "dram_scrub_valid", "east", block.getDieArea().yMax() - microns(block, 0.5))
 
 
+def region_shape(block, name):
+    return [int(value) for value in odb.dbStringProperty.find(block, name + "_region").getValue().split()[:4]]
+
+
+def register_out(block):
+    shape = region_shape(block, "log")
+    inst = next(inst for inst in block.getInsts() if inst.getName().startswith("u_log.") and inst.getMaster().isSequential())
+    inst.setLocation(shape[2] + microns(block, 5.4), inst.getLocation()[1])
+
+
+def region_lost(block):
+    odb.dbProperty.destroy(odb.dbStringProperty.find(block, "log_region"))
+
+
 def settings(name, value):
     return lambda text: re.sub(rf"(?m)^(export {name} = ).*$", rf"\g<1>{value}", text)
 
@@ -228,10 +242,20 @@ CASES = [
      lambda block: skip_flops(block, 3, 100, 1), "chains against the start"),
 ]
 
+# with a planned region
+REGION_CASES = [
+    ("a log register 5.4 um east of the log region", "placed", register_out, "region log registers"),
+    ("log region not recorded", "placed", region_lost, "region log"),
+    ("a second planned region that was never made", "extra region", None, "region scrub"),
+]
 
-def plant(case, placed, floorplan, folder):
+
+def plant(case, placed, floorplan, folder, regions):
     name, target, change, expected = case
     check, start = CHECK, placed
+    planned = [f"--region={name}" for name in regions]
+    if target == "extra region":
+        return ["python3", check, placed, "--floorplan", floorplan] + planned + ["--region=scrub"]
     if target.startswith("eco"):
         extra = ["--start", start] + (["--added", "eco_scan_flop"] if target == "eco" else [])
         target = "placed"
@@ -255,7 +279,7 @@ def plant(case, placed, floorplan, folder):
             handle.write(text)
     else:
         floorplan = os.path.join(folder, "2_floorplan.odb")
-    return ["python3", check, placed, "--floorplan", floorplan] + extra
+    return ["python3", check, placed, "--floorplan", floorplan] + extra + planned
 
 
 def main():
@@ -264,6 +288,7 @@ def main():
     parser.add_argument("--placed", default="3_place.odb", help="placed or final database among the results")
     parser.add_argument("--scratch", default=os.path.join(PROJECT, "build/checks/placement_faults"))
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--region", action="append", default=[], help="a planned placement region, by name")
     try:
         args = parser.parse_args()
     except SystemExit as stop:
@@ -274,18 +299,20 @@ def main():
     started = time.time()
 
     # the intact databases must pass, or no fault could be told apart
-    intact = subprocess.run(["python3", CHECK, placed, "--floorplan", floorplan], env=environment,
+    cases = CASES + (REGION_CASES if args.region else [])
+    planned = [f"--region={name}" for name in args.region]
+    intact = subprocess.run(["python3", CHECK, placed, "--floorplan", floorplan] + planned, env=environment,
                             capture_output=True, text=True)
     print(f"intact {args.placed}: exit {intact.returncode}, {(intact.stdout.strip().splitlines() or [''])[-1]}")
 
-    matched, running, pending = 0, [], list(enumerate(CASES))
+    matched, running, pending = 0, [], list(enumerate(cases))
     while pending or running:
         while pending and len(running) < args.jobs:
             index, case = pending.pop(0)
             folder = os.path.join(args.scratch, f"case_{index:02d}")
             os.makedirs(folder)
             try:
-                command = plant(case, placed, floorplan, folder)
+                command = plant(case, placed, floorplan, folder, args.region)
             except Exception as error:
                 print(f"MISSED   {case[0]}: not planted, {type(error).__name__}: {error}")
                 continue
@@ -308,9 +335,9 @@ def main():
                       f"{found[0] if found else 'no MISS ' + expected}")
             matched += seen
             shutil.rmtree(folder, ignore_errors=True)
-    print(f"check_placement_faults: {matched} of {len(CASES)} cases as expected, intact run exit "
+    print(f"check_placement_faults: {matched} of {len(cases)} cases as expected, intact run exit "
           f"{intact.returncode}, {time.time() - started:.0f} s")
-    finish(0 if matched == len(CASES) and intact.returncode == 0 else 1)
+    finish(0 if matched == len(cases) and intact.returncode == 0 else 1)
 
 
 if __name__ == "__main__":

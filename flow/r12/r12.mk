@@ -1,0 +1,53 @@
+# Release 1.2: the patched RTL of release 1.1 in a full build of its own (flow variant r12), with
+# the log region. Each target runs the release 1.0 stage of the same name with the r12 settings.
+R12_VARIANT = r12
+R12_RESULTS = $(FLOW_WORK)/results/asap7/northing_ecc/$(R12_VARIANT)
+R12_LOGS = $(FLOW_WORK)/logs/asap7/northing_ecc/$(R12_VARIANT)
+R12_CONFIG = signoff/northing_ecc_r12.toml
+R12_REGION = flow/r12/log_region.tcl
+R12_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(R12_VARIANT) FLOW_CONFIG=flow/r12/config.mk \
+	SYNTH_SOURCE="build/stamps/eco1-source $(ECO_DESIGN)" FLOW_HOOKS=flow/r12/config.mk \
+	PLACE_HOOKS="$(R12_REGION) flow/r12/pre_global_place.tcl flow/r12/pre_detail_place.tcl"
+
+.PHONY: r12-synth r12-floorplan r12-place r12-cts r12-route r12-eco r12-swap r12-final
+
+r12-synth r12-floorplan r12-place r12-cts r12-route r12-eco r12-swap r12-final: eco-source
+	$(R12_MAKE) $(patsubst r12-%,%,$@)
+
+# placement checks of release 1.2, as CI runs them
+R12_PLACED = $(R12_RESULTS)/3_place.odb
+R12_FLOORPLAN = $(R12_RESULTS)/2_floorplan.odb
+
+.PHONY: r12-early r12-check-placement r12-check-placement-faults r12-vt-share r12-reset-check
+r12-early: r12-place
+	signoff run $(R12_CONFIG) --early $(R12_PLACED) --out $(BUILD)/signoff/r12-early
+
+r12-check-placement: r12-place
+	$(PYTHON) scripts/check_placement.py $(R12_PLACED) --floorplan $(R12_FLOORPLAN) --region log
+
+r12-check-placement-faults: r12-place
+	$(PYTHON) tests/check_placement_faults.py --results $(R12_RESULTS) --region log --scratch $(BUILD)/checks/placement_faults_r12
+
+r12-vt-share: r12-place
+	$(PYTHON) scripts/check_vt_share.py $(R12_PLACED)
+
+r12-reset-check: r12-synth
+	$(PYTHON) scripts/reset_x_check.py --require-netlist --design $(ECO_DESIGN) --netlist $(R12_RESULTS)/1_2_yosys.v --work $(BUILD)/checks/reset_x_r12
+
+# sign-off of release 1.2 and the project's checks on its final database
+R12_FINAL_ODB = $(R12_RESULTS)/6_final.odb
+R12_SIGNOFF_OUT = $(BUILD)/signoff/r12
+R12_OWN_CHECKS = \
+	"r12 utilization, floorplan and log region|$(PYTHON) scripts/check_placement.py $(R12_FINAL_ODB) --floorplan $(R12_FLOORPLAN) --region log" \
+	"r12 SLVT share|$(PYTHON) scripts/check_vt_share.py $(R12_FINAL_ODB)" \
+	"r12 clock trunk|$(PYTHON) scripts/trunk_report.py --odb $(R12_FINAL_ODB) --spef-dir $(R12_SIGNOFF_OUT)/parasitics --out $(BUILD)/trunk/r12/trunk_report.txt" \
+	"r12 idle power|$(PYTHON) scripts/power_check.py --odb $(R12_FINAL_ODB) --design $(ECO_DESIGN) --work $(BUILD)/power/r12" \
+	"r12 scan shift|$(PYTHON) scripts/scan_shift_sim.py $(R12_FINAL_ODB) --work $(BUILD)/checks/scan_shift_r12" \
+	"r12 four-state reset|$(PYTHON) scripts/reset_x_check.py --require-netlist --design $(ECO_DESIGN) --netlist $(R12_RESULTS)/1_2_yosys.v --work $(BUILD)/checks/reset_x_r12"
+
+.PHONY: signoff-run-r12 signoff-scripts-r12
+signoff-run-r12: eco-source
+	signoff run $(R12_CONFIG) --out $(R12_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+signoff-scripts-r12:
+	@$(call run-checks,$(R12_OWN_CHECKS))
