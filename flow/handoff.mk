@@ -13,13 +13,20 @@ HANDOFF_CORNERS = ss tt ff
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/northing_ecc,.gds .lef .v \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) _func.sdc _shift.sdc)
 
-# Release 1.1 is the ECO database (variant eco1, signed off into build/signoff/eco1); release
-# 1.0's views come from the base variant with make handoff-1.0.
-.PHONY: handoff handoff-check handoff-1.0 handoff-check-1.0 handoff-views handoff-inputs handoff-read-back
+# Release 1.2 is the r12 variant (signed off into build/signoff/r12); release 1.1 is the ECO
+# database (variant eco1, signed off into build/signoff/eco1), and release 1.0 the base variant.
+.PHONY: handoff handoff-check handoff-1.1 handoff-check-1.1 handoff-1.0 handoff-check-1.0 \
+	handoff-views handoff-inputs handoff-read-back
 handoff:
-	@$(MAKE) --no-print-directory handoff-views FLOW_VARIANT=eco1 HANDOFF_SPEF=build/signoff/eco1/parasitics
+	@$(MAKE) --no-print-directory handoff-views FLOW_VARIANT=r12 HANDOFF_SPEF=build/signoff/r12/parasitics
 
 handoff-check:
+	@$(MAKE) --no-print-directory handoff-read-back FLOW_VARIANT=r12 HANDOFF_SPEF=build/signoff/r12/parasitics
+
+handoff-1.1:
+	@$(MAKE) --no-print-directory handoff-views FLOW_VARIANT=eco1 HANDOFF_SPEF=build/signoff/eco1/parasitics
+
+handoff-check-1.1:
 	@$(MAKE) --no-print-directory handoff-read-back FLOW_VARIANT=eco1 HANDOFF_SPEF=build/signoff/eco1/parasitics
 
 handoff-1.0:
