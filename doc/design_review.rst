@@ -239,7 +239,8 @@ specification or the Northing-ECC interface specification.
      - serious
      - The bottom edge is raised to 20% of the height under the log SRAM,
        which leaves the corridor south of the region, where the arbiter sat
-       in release 1.0, to the write path.
+       in release 1.0, to the write path. After the global-route repair the
+       arbiter's loop is no longer the worst path (+50.4 ps worst).
      - run record "Release 1.2 log region" (attempt C2), sign-off
        ``slack`` of ``northing_ecc_r12``
    * - R3
@@ -275,4 +276,4 @@ specification or the Northing-ECC interface specification.
      - The adoption step is gone with the group's release before
        legalization, and the text no longer claims that the trunk stays
        outside the region.
-     - this specification, Floorplan, Log region
+     - Northing-ECC specification, Floorplan, Log region

@@ -68,6 +68,13 @@ four threads up to the clock tree.
      - -42.45
      - -42.45
      - -0.96
+   * - G
+     - as C2, with the register block's cells
+     - 0
+     - 685,525
+     - -31.93
+     - +36.98
+     - -1.40
 
 Fence through legalization (A, B)
 ---------------------------------
@@ -123,3 +130,76 @@ register block, pushed out of the region, settled at its west edge
 counters::
 
    u_log.log_count[3]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R)  939.68  982.13  -42.45 (VIOLATED)
+
+Attempt G put the register block's registers and their own gates into the
+region with the log's (14,015 cells, 44.0 x 101.3 um). The decisions then
+stayed with the counters, and the worst register path rose to +36.98 ps at
+placement, but the arbiter's input path fell to -31.93 ps again.
+
+Clock tree and global route
+---------------------------
+
+C2 and G were taken through the clock tree and the global route with repair,
+where the variant's setup margin of 50 ps applies (release 1.0 used 20 ps):
+
+.. list-table:: After the global-route repair, slow corner
+   :header-rows: 1
+
+   * - Run
+     - Setup after the tree (ps)
+     - Setup (ps)
+     - Worst path
+     - Hold (ps)
+     - Overflow
+     - Wire (um)
+   * - release 1.0
+     - +22.14
+     - +26.43
+     - ``u_log.event_addr[33]`` to the log
+     - +9.68
+     - 0
+     - 691,680
+   * - C
+     - +20.97
+     - +21.35
+     - ``m2s_wr_valid`` to the arbiter
+     - +9.32
+     - 0
+     - 726,756
+   * - C2
+     - +53.74
+     - +50.40
+     - ``u_log.counter_index_held[5]`` to the read-out
+     - -3.24
+     - 0
+     - 747,560
+   * - G
+     - +49.12
+     - +44.45
+     - ``m2s_wr_valid`` to the arbiter
+     - -5.60
+     - 0
+     - 738,407
+
+Attempt C2 is the release 1.2 floorplan: it has the most setup slack, no
+overflow, and its hold misses (``u_read.r4_data`` to the buffer at -3.24 ps)
+are left to the routed ECO's hold repair, as in release 1.0. Its global
+route carries 8% more wire than release 1.0's, which is the cost of the
+region's detours, and the target of at most 584,967 um routed stays to be
+seen after the detailed route. D and E were not taken further, and G was
+stopped after its global route.
+
+Result
+------
+
+Built to GDS from C2 (run record "Release 1.2 build (r12-1)"), release 1.2
+signs off setup at +33.4 ps at SS against release 1.0's +13.6 ps, with the
+log's read-out still the worst path (``u_log.counter_index_held[4]`` to
+``u_log.log_count[2]``). How much of the gain is the region's and how much
+the larger repair margin's was not separated: no build without the region
+went past placement. The region's cost is wire: 631,679 um routed against
+584,967 um, a target that stays open with the cells and power.
+
+What was not checked: D was not retried with a smaller ``max_phi_cof``, as
+the placer's message suggests, and no region was tried for the response
+buffer, whose tree spread is the release's clock skew miss.

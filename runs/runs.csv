@@ -34,3 +34,10 @@ eco1-open,2026-12-25,9e122a2,sign-off of the eco1 database with the equiv row pe
 eco1-tool,2026-12-25,598f84c,sign-off of the eco1 database with the equiv row as a tool row,6.39,0,4.00,0,0,19673,48967,2026-12-25-eco1.rst,SIGNOFF OPEN: 29 passed; open: equiv (tool: ABC conflict limit fixed at 50000); equiv_rest_check proves the one open point by SAT at 1e6 conflicts and BDD; record 21 of 21
 release-4,2026-12-25,30fa89b,clean make signoff --release of both configurations from an empty build folder,13.57,0,3.99,0,0,19673,48960,2026-12-25-release-4.rst,northing_ecc SIGNOFF PASS with --release; own checks pass; figures equal release-3 (2 h 45 min for the whole target on this machine)
 release-4-eco1,2026-12-25,30fa89b,release 1.1 ECO and its sign-off in the same make signoff --release,6.39,0,4.00,0,0,19673,48967,2026-12-25-release-4.rst,northing_ecc_eco1 SIGNOFF FAIL with --release on equiv alone (the tool row; signoff 1.6d runs the same ABC limit); 29 passed; own checks pass incl. the equiv stand-in; figures equal eco1; make signoff exits non-zero
+r12-place-a,2026-12-25,e3cc6c6,placement with the log region as a fence through legalization (attempt A),-1611.68,-587583.75,-1.22,1223,,19673,,2026-12-25-r12-region.rst,region at 54% of the log's cells; the global placer's region stayed over its density target and legalization packed it; stopped at placement; the attempt's region script was not committed, the rest of the flow is that of the commit
+r12-place-c,2026-12-25,e3cc6c6,placement and global route with the log region steering the global placement only (attempt C),21.35,0,9.32,0,,19673,,2026-12-25-r12-region.rst,arbiter loop across the region is the worst path after global-route repair (margin 20 ps); placed wire 677414 um; the attempt's region script was not committed, the rest of the flow is that of the commit
+r12-place-d,2026-12-25,e3cc6c6,placement with the log region in the north-west (attempt D),,,,,,19673,,2026-12-25-r12-region.rst,global placement diverged (GPL-0307); the attempt's region script was not committed, the rest of the flow is that of the commit
+r12-place-e,2026-12-25,e3cc6c6,placement with a two-box log region (attempt E),-138.73,,-1.56,265,,19673,,2026-12-25-r12-region.rst,channel between buffer columns at 72%; stopped at placement; the attempt's region script was not committed, the rest of the flow is that of the commit
+r12-place-g,2026-12-25,e3cc6c6,placement and global route with the register block in the log region (attempt G),44.45,0,-5.60,0,,19673,,2026-12-25-r12-region.rst,setup margin 50 ps; arbiter input path worst; the attempt's region script was not committed, the rest of the flow is that of the commit
+r12-place-c2,2026-12-25,e3cc6c6,placement with the log region raised 10 um (attempt C2; the committed floorplan),-42.45,,-0.96,0,,19673,,2026-12-25-r12-region.rst,placed wire 697644 um; after the tree and global-route repair (margin 50 ps) +50.40 ps and overflow 0
+r12-1,2026-12-26,e3cc6c6,release 1.2 to GDS from attempt C2 and sign-off with --record,33.36,0,4.40,0,0,19673,59515,2026-12-26-r12-1.rst,SIGNOFF FAIL: 27 passed; failed: clocks (slew 73.7 ps at TT on one pin) and goals (cells 59515, wire 631679 um, power 72.8 mW); equiv every point decided; own checks pass but core_clk skew 88.0 ps

@@ -9,99 +9,85 @@ scrubs memory in the background and logs what it finds. The block
 `northing_ecc` is implemented flat in ASAP7 at 1.0 GHz with
 OpenROAD-flow-scripts and the project's own Tcl and Python hooks.
 
-![routed northing_ecc, cells coloured by unit](runs/release.png)
+![routed northing_ecc release 1.2, cells coloured by unit](runs/r12.png)
 
-Final database of release 1.0 (`runs/release.png`, run `release-3`, commit
-`11633cc`): write path red, read path blue, response buffer green, scrubber
-orange, log and counters purple, register ring node and register block teal
-and pink, clock trunk and tree yellow, repair and hold buffers grey, SRAMs
-dark grey. Release 1.1 changes seven cells of it (`runs/eco1.png`, new cells
-in red squares).
-
-Release 1.1 adds `CONTROL[1]`, the scrub log mask, as a functional ECO on the
-release 1.0 database (flow variant `eco1`, run `eco1`, commit `5485701`,
-`runs/2026-12-25-eco1.rst`). Its RTL and testbench change is
-`eco/control_scrub_log_mask.patch`, applied to a copy under `build/eco1`.
-Seven cells were added by name beside their loads, no release 1.0 cell moved,
-and 91 nets were routed again. Release 1.1 is **not signed off**: `signoff
-run signoff/northing_ecc_eco1.toml` gives **SIGNOFF OPEN**, with 29 checks
-passing and `equiv` open on one register of the write encoder, which the ECO
-does not touch and which stays undecided against the resynthesized patched
-RTL. The command's equivalence proof stops at a fixed 50,000 conflicts, and
-that register's miter, a parity cone grouped differently on the two sides,
-needs more: it is constant 0 by SAT at 1,000,000 conflicts and by BDD.
-`scripts/equiv_rest_check.py` makes that proof after each ECO sign-off and
-stands in for the item, which is a `tool:` row in `signoff/pending` (run
-`eco1-tool`, commit `598f84c`). One `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout at commit `30fa89b`, with an empty build folder, built
-release 1.0 and the ECO and signed off both (run `release-4`, 2 h 45 min,
-`runs/2026-12-25-release-4.rst`): **SIGNOFF PASS** for `northing_ecc`, and
-**SIGNOFF FAIL** for `northing_ecc_eco1` on `equiv` alone, since the release
-bars accept no open row, a `tool:` row included; sign-off version 1.6d runs
-the same proof and leaves the same register undecided, so the target exits
-non-zero. Every project check passed on both databases, the stand-in
-included, and every recorded figure equals that of runs `release-3` and
-`eco1`. The hand-off views of both databases were built and read back.
-
-Release 1.0 is signed off. One `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout at commit `11633cc`, with an empty build folder, ran every
-stage to GDS and gave **SIGNOFF PASS** for `northing_ecc` in func and shift
-at SS, TT and FF, and the project's own checks passed on the same database
-(run `release-3`, 3 h 22 min, `runs/2026-12-25-release-3.rst`), and the
-release run `release-4` at commit `30fa89b` gave it again with equal
-figures. The
-commits since change no release 1.0 flow input (`rtl/`, `tb/`, `macros/`,
-`flow/config.mk`, `flow/constraints/` and `flow/scripts/` are locked), and
-a sign-off run of the same database at commit `75d1432` with `--record` gave
-SIGNOFF PASS again (run `record-2`).
-
-## RTL freeze
-
-The RTL is frozen at commit `74ab31f`. A later RTL change needs a reason from
-a report, a review or a failing test, named in its commit message.
+Final database of release 1.2 (`runs/r12.png`, run `r12-1`, commit
+`e3cc6c6`): write path red, read path blue, response buffer green, scrubber
+orange, log registers purple in the log region, register ring node and
+register block teal and pink, clock trunk and tree yellow, other cells grey,
+SRAMs dark grey.
 
 ## Targets and results
 
 Figures on the SRAMs rest on their typical-only Liberty and are estimates.
 Release 1.0 figures come from run `release-3` at commit `11633cc`
-(`runs/2026-12-25-release-3.rst`), release 1.1 figures from run `eco1` at
-commit `5485701` (`runs/2026-12-25-eco1.rst`), from the sign-off report or
-from the project check named.
+(`runs/2026-12-25-release-3.rst`), release 1.2 figures from run `r12-1` at
+commit `e3cc6c6` (`runs/2026-12-26-r12-1.rst`), from the sign-off report or from the
+project check named.
 
-| target | limit | release 1.0 | release 1.1 (ECO) | source |
+| target | limit | release 1.0 | release 1.2 | source |
 |---|---|---|---|---|
 | throughput, each way | at least 64 GB/s | 64.0 GB/s | 64.0 GB/s | `bench` (`+test=workload`) |
 | read return to response, buffer empty | at most 6 cycles | 5 cycles | 5 cycles | longest over all twelve bench runs |
 | line and branch coverage | 90% | 99.6%, 99.6% (100%, 100% at `898e8bf`) | 100%, 100% | `coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | passes | 100%, 90% in control | `mutants` |
-| synthesized cells | about 48,000 (RANKS 4 to 12) | 48,960 at RANKS 7, every flop kept | 48,482 in the resynthesis of the patched RTL (reference of `equiv` only) | `synth_cells` |
-| starting utilization | 54% | 54.08% | 54.08% at the floorplan, chains kept with one flop added | `scripts/check_placement.py` |
-| die area (outline goal) | 20,720 to 21,140 um2 | 20,921 um2 (122.796 x 170.370 um, core 118.476 x 166.050) | unchanged, `outline` frozen | `goals`, `frozen` |
-| global-route overflow | none | 0 on M2 to M7 | incremental route of the 36 changed nets | `5_1_grt`, `5_1_eco1_edit` |
-| router markers | none | 0 after the ECO's detailed route | 0 after four router passes on the 36 changed nets; sign-off routing 0 violations | `5_4_eco.log`, `5_2_eco1_route_1.log`, `routing` |
-| frozen layout | no release 1.0 cell moved or removed | | 7 cells added, 0 removed, 0 moved, 3 resized; 91 nets routed again; ports, pins, pin order, outline kept | `frozen`, `goals` |
-| setup at SS with OCV | met | func +13.6 ps, shift +472.7 ps; estimates through the SRAMs | func +6.4 ps, shift +470.8 ps | `slack` |
-| hold at SS, TT and FF, both modes | met | +23.9, +12.7, +4.0 ps | +23.9, +12.7, +4.0 ps | `slack` |
-| slew, capacitance, port buffers | Liberty and SDC limits | 0 pins over (worst slew 268.4 ps against 320), every switching port buffered | 0 pins over (worst slew 268.4 ps) | `electrical` |
-| core_clk insertion delay and skew at SS, every flop and SRAM pin | 350 ps, 80 ps | 263.2 to 326.7 ps, 63.5 ps of skew, every region within 45.2 ps, func and shift | 263.2 to 326.7 ps, 63.5 ps of skew, every region within 45.2 ps | `scripts/trunk_report.py` |
-| idle standard-cell power | at most 15% of full load | 12.23% (4.377 of 35.778 mW, TT, activity of `+test=workload`) | 12.24% (4.378 of 35.780 mW) | `scripts/power_check.py` |
-| sign-off power at the workload | recorded | 71.2 mW with the SRAMs at 3 mW each (estimate) | 71.2 mW (estimate) | `power` |
-| SLVT share | at most 32% of cells | 9.3% (5,366 of 57,512) | 9.3% (5,370 of 57,519) | `scripts/check_vt_share.py` |
-| static IR drop | at most 2% per rail | 1.44% on VDD (10.1 mV), 1.29% on VSS (9.0 mV), at the buffer SRAMs (estimate) | 1.44% on VDD, 1.29% on VSS (estimate) | `ir` |
+| synthesized cells | about 48,000 (RANKS 4 to 12) | 48,960 at RANKS 7, every flop kept | 48,482 | `synth_cells` |
+| starting utilization | 54% | 54.08% | 54.13% in release 1.0's outline | `scripts/check_placement.py` |
+| die area (outline goal) | 20,720 to 21,140 um2 | 20,921 um2 (122.796 x 170.370 um, core 118.476 x 166.050) | unchanged; outline, pins and pin order frozen to release 1.0's | `goals`, `frozen` |
+| log region | every log register within 2.16 um of its box | no region | 2,453 registers inside, region 52.4% full | `scripts/check_placement.py` |
+| global-route overflow | none | 0 on M2 to M7 | 0 on M2 to M7 | `5_1_grt` |
+| router markers | none | 0 after the ECO's detailed route | 0 after the ECO's detailed route | `5_4_eco.log`, `routing` |
+| setup at SS with OCV, func | at least +30 ps (release 1.2) | +13.6 ps (estimate through the SRAMs) | +33.4 ps | `slack`, `goals` |
+| setup at SS with OCV, shift | met | +472.7 ps | +502.9 ps | `slack` |
+| hold at SS, TT and FF, both modes | at least +4.0 ps (release 1.2) | +23.9, +12.7, +4.0 ps | +27.6, +15.2, +4.4 ps | `slack`, `goals` |
+| standard cells placed | at most 57,512 (release 1.2) | 57,512 | **59,515, missed** | `goals` |
+| routed wire | at most 584,967 um (release 1.2) | 584,967 um | **631,679 um, missed** | `goals` |
+| sign-off power at the workload | at most 71.2 mW (release 1.2) | 71.2 mW with the SRAMs at 3 mW each (estimate) | **72.8 mW (estimate), missed** | `power`, `goals` |
+| slew, capacitance, port buffers | Liberty and SDC limits | 0 pins over, every switching port buffered | 0 data pins over | `electrical` |
+| clock slew | 60 ps at TT | passes | **73.7 ps on one pin at TT, missed** | `clocks` |
+| core_clk insertion delay and skew at SS, every flop and SRAM pin | 350 ps, 80 ps | 263.2 to 326.7 ps, 63.5 ps of skew, every region within 45.2 ps | 259.9 to 347.9 ps, **88.0 ps of skew, missed**; every region within 76.8 ps | `scripts/trunk_report.py` |
+| idle standard-cell power | at most 15% of full load | 12.23% (4.377 of 35.778 mW, TT, activity of `+test=workload`) | 10.81% | `scripts/power_check.py` |
+| SLVT share | at most 32% of cells | 9.3% (5,366 of 57,512) | 8.8% (5,227 of 59,515) | `scripts/check_vt_share.py` |
+| static IR drop | at most 2% per rail | 1.44% on VDD, 1.29% on VSS (estimate) | 1.46% on VDD, 1.32% on VSS (estimate) | `ir` |
 | DRC, LVS | no class beyond a stock block's | pass (deck on 47 of 234 windows; LVS traces metal to pins) | pass | `drc`, `lvs` |
-| register correspondence | every register proved | 13,062 of 13,221 next states proved, 159 on random cycles, every output and macro input proved | 13,062 of 13,222 proved, 160 on random cycles, every output and macro input proved | `rtl` |
-| equivalence with the synthesized netlist | every point proved | passes | 13,221 of 13,222 registers proved; `u_write.w2_line[518]` undecided at the command's conflict limit (tool row), proved by SAT at 1,000,000 conflicts and by BDD | `equiv`, `scripts/equiv_rest_check.py` |
-| scan shift through every chain | every chain | 18 of 18 chains (816 to 817, 117 and 10 flops) | 18 of 18 chains, chain 11 at 818 flops | `scripts/scan_shift_sim.py` |
-| four-state reset | no unknown control output | passes | passes on the resynthesized patched netlist | `scripts/reset_x_check.py` |
-| full sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS with the release bars (runs `release-3` and `release-4`) | SIGNOFF OPEN: 29 checks pass, `equiv` open (run `eco1-tool`); with the release bars SIGNOFF FAIL on `equiv` alone (run `release-4`) | `signoff run` |
+| register correspondence | every register proved | 13,062 of 13,221 next states proved, 159 on random cycles | 13,068 of 13,222 proved, 154 on random cycles | `rtl` |
+| equivalence with the synthesized netlist | every point proved | passes | passes, 13,222 of 13,222 registers | `equiv` |
+| scan shift through every chain | every chain | 18 of 18 chains (816 to 817, 117 and 10 flops) | 18 of 18 chains (816 to 817, 117 and 10 flops) | `scripts/scan_shift_sim.py` |
+| four-state reset | no unknown control output | passes | passes | `scripts/reset_x_check.py` |
+| full sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS with the release bars (runs `release-3` and `release-4`) | **SIGNOFF FAIL**: 27 checks pass, `clocks` and `goals` fail | `signoff run` |
+
+Release 1.1 (run `eco1`, `runs/2026-12-25-eco1.rst`) keeps release 1.0's
+figures but for setup (+6.4 ps) and its 7 added cells, and is not signed off
+(Releases).
+
+## Releases
+
+| release | change | run | commit | verdict |
+|---|---|---|---|---|
+| 1.0 | first full build | `release-3`, `release-4` | `11633cc`, `30fa89b` | SIGNOFF PASS with the release bars |
+| 1.1 | `CONTROL[1]`, the scrub log mask, as a hand ECO on the 1.0 database (`eco/control_scrub_log_mask.patch`, flow variant `eco1`) | `eco1`, `release-4` | `5485701`, `30fa89b` | not signed off: SIGNOFF OPEN on `equiv` alone, a `tool:` row; SIGNOFF FAIL with the release bars |
+| 1.2 | the patched RTL of 1.1 in a full build with a log region (flow variant `r12`) | `r12-1` | `e3cc6c6` | not signed off: SIGNOFF FAIL on `clocks` (one clock pin at 73.7 ps against 60 ps at TT) and on the goals for cells, wire and power; core_clk skew 88.0 ps against 80 in the project check |
+
+Each release's runs are told in its run records: `runs/2026-12-25-release-3.rst`,
+`runs/2026-12-25-eco1.rst`, `runs/2026-12-25-release-4.rst`,
+`runs/2026-12-25-r12-region.rst` and `runs/2026-12-26-r12-1.rst`.
+
+## RTL freeze
+
+The RTL is frozen at commit `74ab31f`. A later RTL change needs a reason from
+a report, a review or a failing test, named in its commit message. Releases
+1.1 and 1.2 apply `eco/control_scrub_log_mask.patch` to a copy of `rtl/` and
+`tb/` under `build/eco1`.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only
-`SIGNOFF PASS` from `signoff run signoff/northing_ecc.toml` signs the design
-off. It also needs OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7),
-Yosys with the slang front end, OpenROAD, Verilator, Icarus Verilog, KLayout,
-Python 3 with pytest, and rumur for `make model`.
+`SIGNOFF PASS` from `signoff run` on a release's configuration
+(`signoff/northing_ecc.toml`, `northing_ecc_eco1.toml`, `northing_ecc_r12.toml`)
+signs that release off. It also needs OpenROAD-flow-scripts (`$FLOW_HOME`,
+platform asap7), Yosys with the slang front end, OpenROAD, Verilator, Icarus
+Verilog, KLayout, Python 3 with pytest, `flock` from util-linux, and rumur for
+`make model`.
 
 Where the command can't serve the design, the item stays open in
 `signoff/pending` with a reason that starts with `tool:`, and a project check
@@ -113,19 +99,22 @@ undecided, and `scripts/equiv_rest_check.py` proves what it leaves.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference-model tests, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0 and for the release 1.1 ECO, synthesis through placement with global route, `signoff run --early` on the placed database, the placement check and its fault test, the equivalence-point check's fault test, the SLVT share and the four-state reset check |
-| `make signoff` | everything from a clean checkout: the flow to GDS for release 1.0, the release 1.1 ECO on its database, `signoff run` in full on both configurations, then the project's own checks on both databases (utilization and floorplan, SLVT share, clock trunk, idle power, scan shift, four-state reset, and for the ECO the equivalence points that the command leaves undecided); it fails if any part fails |
+| `make ci` | the test command: reference-model tests, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0 and for the patched RTL of releases 1.1 and 1.2, the release 1.2 flow through placement with global route, `signoff run --early` on its placed database, the placement check with the log region and its fault test, the equivalence-point check's fault test, the SLVT share and the four-state reset check on the release 1.2 netlist; release 1.0's placement is not in it, since every input of that flow is locked |
+| `make signoff` | everything from a clean checkout: release 1.0 to GDS, the release 1.1 ECO on its database and release 1.2 to GDS, side by side (`make -j3` inside, with detailed routes taking turns through `build/route.lock`), then `signoff run` in full on each configuration and the project's own checks on each database as soon as it is final (utilization, floorplan and log region, SLVT share, clock trunk, idle power, scan shift, four-state reset, and for the ECO the equivalence points that the command leaves undecided); it fails if any part fails |
+| `make r12-synth` to `make r12-final` | the release 1.2 flow by stage (flow variant `r12`, settings `flow/r12/config.mk`) |
+| `make r12-early`, `make r12-check-placement`, `make r12-check-placement-faults`, `make r12-vt-share`, `make r12-reset-check` | the checks that CI runs on the release 1.2 placement and netlist |
 | `make eco-source`, `make eco-bench`, `make eco-function` | the patched copy of the RTL and testbench in `build/eco1`, and its bench, coverage and mutants |
 | `make eco-edit`, `make eco-route`, `make eco-extract`, `make eco-repair`, `make eco-final` | the release 1.1 ECO by stage (flow variant `eco1`): hand edits and incremental global route, detailed route of the changed nets, extraction and timing of the changed paths, threshold swaps, fill and GDS |
+| `make eco-ndr-spacing` | the approach of the nets that the release 1.1 ECO routed again to the ruled clock wires (`scripts/ndr_spacing.py`) |
 | `make model` | reference-model tests and both Murphi models (outside CI) |
 | `make bench`, `make function` | `signoff run --only lock,design,bench`, and with coverage and mutants |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make swap`, `make final` | the flow by stage into `build/flow`; a stage reruns only when the content of its inputs changes |
-| `make signoff SIGNOFF_FLAGS=--release`, `make signoff-run SIGNOFF_FLAGS=--record` | the release run, and a run that writes `runs/signoff.csv`; the command takes the two flags only in separate runs |
-| `make early`, `make check-placement`, `make vt-share`, `make reset-check` | the checks that CI runs on the placed database and the netlist |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make swap`, `make final` | the release 1.0 flow by stage into `build/flow`; a stage reruns only when the content of its inputs changes |
+| `make signoff SIGNOFF_FLAGS=--release`, `make signoff-run-r12 SIGNOFF_FLAGS=--record` | the release run, and a run that writes a configuration's figures to `runs/signoff.csv`; the command takes the two flags only in separate runs |
+| `make early`, `make check-placement`, `make vt-share`, `make reset-check` | the same checks on the release 1.0 placement and netlist |
 | `make equiv-rest-faults` | the check of undecided equivalence points on 13 small miters and point lists, good and bad; it fails if a case comes out otherwise |
-| `make check-placement-faults` | the placement check on copies of the placed database and the flow settings, each with one fault planted; it fails if a fault goes unreported |
-| `make handoff`, `make handoff-check` | the release 1.1 hand-off views of the ECO database (GDS, abstract LEF, a Liberty model for each corner, netlist, SPEF, SDC for each mode) into `build/handoff/eco1/`, and their read-back against the block's own port timing |
-| `make handoff-1.0`, `make handoff-check-1.0` | the same for the release 1.0 database, into `build/handoff/base/` (built from release-3, `runs/2026-12-25-release-3.rst`) |
+| `make check-placement-faults` | the placement check on copies of the release 1.0 placed database and the flow settings, each with one fault planted; it fails if a fault goes unreported |
+| `make handoff`, `make handoff-check` | the release 1.2 hand-off views (GDS, abstract LEF, a Liberty model for each corner, netlist, SPEF, SDC for each mode) into `build/handoff/r12/`, and their read-back against the block's own port timing |
+| `make handoff-1.1`, `make handoff-check-1.1`, `make handoff-1.0`, `make handoff-check-1.0` | the same for the release 1.1 ECO database (`build/handoff/eco1/`) and the release 1.0 database (`build/handoff/base/`) |
 
 The flow runs on four threads up to the clock tree and eight for routing
 (`FLOW_CORES`, `ROUTE_CORES`); results repeat exactly only at these counts.
@@ -141,10 +130,10 @@ sessions, and is created empty otherwise.
 | `tb/` | the self-checking top-level testbench, twelve runs in `tb/plusargs.txt` |
 | `model/` | Python reference model, poison-signature search, vector generators, Murphi models |
 | `tests/` | vectors generated by the reference model (`cases/`), and the fault tests of the placement and equivalence-point checks |
-| `flow/` | ORFS settings, constraints by mode, floorplan, pin, power-grid, scan, clock-trunk and report scripts |
-| `signoff/` | the locked limits, the sign-off configurations of release 1.0 and of the release 1.1 ECO, their shared settings and the open items |
+| `flow/` | ORFS settings, constraints by mode, floorplan, pin, power-grid, scan, clock-trunk and report scripts of release 1.0, and in `flow/r12/` release 1.2's settings and log-region hooks |
+| `signoff/` | the locked limits, the sign-off configurations of releases 1.0, 1.1 and 1.2, their shared settings and the open items |
 | `eco/` | the release 1.1 patch of the RTL and testbench, and the ECO's scripts and make file |
-| `scripts/` | project checks (placement, scan shift, four-state reset, SLVT share, clock trunk, idle power, undecided equivalence points), stage stamps, layout picture |
+| `scripts/` | project checks (placement, scan shift, four-state reset, SLVT share, clock trunk, idle power, undecided equivalence points), release-record reports (hold buffers by cause, clock-rule spacing), stage stamps, layout picture |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review (`design_review.rst`) |
 | `runs/` | run table (`runs.csv`), a record of each deciding run, layout pictures |
 
@@ -178,10 +167,26 @@ sessions, and is created empty otherwise.
   unchanged database (`load_design`, `extract_parasitics`, `detailed_route`)
   reproduce it; extraction now runs in a session of its own
   (`runs/2026-12-24-closure-2.rst`).
-- No unit has a fence. Soft blockages over the SRAM pin channels cost 350 ps
-  of placed setup and were dropped (specification, Floorplan). The last
-  setup path lies in the spread log counters, so a region for the log is the
-  next floorplan change to try.
+- Release 1.2 is not signed off (run `r12-1`, rows in `signoff/pending`):
+  one scrubber register misses the clock slew limit at TT (73.7 ps against
+  60), core_clk skew is 88.0 ps against 80 from the response buffer's tree,
+  and cells (59,515), routed wire (631,679 um) and power (72.8 mW) miss
+  release 1.0's figures. 1,591 of the 2,003 added cells are hold buffers,
+  636 of them on SRAM inputs. A routed ECO for the slew pin and a rebalanced
+  buffer tree are the next work, and no cell or power recovery was tried.
+- The release run of all three configurations (`make signoff
+  SIGNOFF_FLAGS=--release` from an empty build folder) has not been made
+  with release 1.2; `make signoff` builds them side by side, which was only
+  timed by parts (runs `release-4` and `r12-1`).
+- Release 1.1's ECO route relaxed the clock rules' spacing: one new net,
+  `u_regs.scrub_log_mask_n`, runs 0.024 um from the always-on gate branch on
+  M5 against that rule's 0.048 um (the LEF's 0.024 um, which sign-off holds),
+  `make eco-ndr-spacing` (`runs/2026-12-25-eco1.rst`). Release 1.2 routes
+  with every rule in force.
+- Soft blockages over the SRAM pin channels cost 350 ps of placed setup and
+  were dropped (specification, Floorplan). Release 1.2's log region steers
+  the global placement only; the legalizer would pack a fenced group against
+  the region's edges (`runs/2026-12-25-r12-region.rst`).
 - The sign-off drop analysis assigns each SRAM 5.25 mW from its Liberty and
   workload, against the specification's 3 mW; the grid was sized for the
   larger figure.
