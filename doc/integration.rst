@@ -2,7 +2,7 @@
 Northing-ECC integration manual
 =====================================
 
-``northing_ecc`` is a hardened ASAP7 block of about 49,000 cells and ten
+``northing_ecc`` is a hardened ASAP7 block of about 48,500 cells and ten
 SRAM macros, with its supply mesh on M8 and M9 and its signals on M1 to M7.
 The chip places it as a macro and connects it to the
 CXL transaction layer on the west, the DRAM controller on the east and the
@@ -11,24 +11,47 @@ specification. This manual gives what the chip needs beyond that: the views,
 the outline and pins, the timing models and their limits, the supply
 connection and the test ports.
 
-Every figure here is read from the final database of the release run
-``release-3`` (commit ``11633cc``, run record "Release run from a clean
-checkout"), from its sign-off run, or from the hand-over views and their
-read-back built from both with ``make handoff-1.0`` and ``make
-handoff-check-1.0``.
+This manual describes release 1.2. Every figure here is read from its final
+database (flow variant ``r12``, run ``r12-1``, run record "Release 1.2 build
+(r12-1)"), from its sign-off run, or from the hand-over views and their
+read-back built from both with ``make handoff`` and ``make handoff-check``.
+Figures of release 1.0 are given for comparison only and come from its
+release run ``release-3`` (commit ``11633cc``, run record "Release run from a
+clean checkout").
 
-Release 1.1 is an ECO on that database (run record "Release 1.1 ECO"). It
-adds ``CONTROL[1]`` and seven cells, moves no cell and keeps the outline,
-pins and pin order, so the LEF abstract and the port budgets below hold for
-both releases. Its views come from ``make handoff`` and ``make
-handoff-check``, into ``build/handoff/eco1``. The one difference a chip
-integrator sees is scan chain 11, which gains the new register (section
-Test).
+Release 1.2 is not signed off. Its sign-off run ends in SIGNOFF FAIL on two
+checks, and the project's ``core_clk`` trunk report fails as well:
+
+* ``clocks`` fails because the clock slew at
+  ``u_scrub.u_slots.slot_data[1][62]`` (pin ``CLK``) is 73.7 ps at TT,
+  against at most 60 ps. It is the only one of 13,220 clock pins over the
+  limit, in both modes.
+* ``goals`` fails because the block has 59,515 placed cells, 631,679 um of
+  routed wire and 72.8 mW at TT. The goals are release 1.0's figures, 57,512
+  cells, 584,967 um and 71.2 mW.
+* The trunk report gives a ``core_clk`` skew of 88.0 ps at SS over the whole
+  tree in both modes, against at most 80 ps. Every region is within its
+  limit.
+
+Timing is met at every corner, with a setup slack of +33.4 ps at SS and hold
+slacks of +27.6, +15.2 and +4.4 ps at SS, TT and FF. Release 1.0 is the last
+release that passed sign-off.
+
+Release 1.2 is the RTL of release 1.1 (release 1.0 with ``CONTROL[1]``, the
+scrub log mask) built again in full, with a placement region for the error
+log. Sign-off holds its outline, pins and pin order to those of release 1.0,
+and its LEF abstract is the same as release 1.0's, so the pin tables and port
+budgets below hold for all three releases. Its cells, clock tree, scan chains
+and routing are new, so the timing models, test and supply figures below are
+its own. ``make handoff-1.1`` and ``make handoff-check-1.1`` build the views
+of release 1.1 and their read-back into ``build/handoff/eco1``, and ``make
+handoff-1.0`` and ``make handoff-check-1.0`` those of release 1.0 into
+``build/handoff/base``.
 
 Views
 =====
 
-``make handoff`` writes the views into ``build/handoff/VARIANT`` from the
+``make handoff`` writes the views into ``build/handoff/r12`` from the
 final database and the parasitics that sign-off extracted from it. It fails
 when those parasitics were extracted from another database. The views are
 built, never committed.
@@ -60,7 +83,7 @@ built, never committed.
 Outline and pins
 ================
 
-The die is 122.850 x 170.370 um with its origin at the lower left corner,
+The die is 122.796 x 170.370 um with its origin at the lower left corner,
 and the core is inset by 2.16 um on every side. Every signal pin is a
 rectangle on the die edge, 0.24 um deep.
 
@@ -128,7 +151,7 @@ reference arrival below. An input is therefore valid in time when it arrives
 at the pin by the period less the budget less the setup uncertainty, counted
 from the clock's arrival at the pin plus the reference arrival.
 
-.. list-table:: Reference arrivals, early and late, after the clock pin (``make handoff-check``, ``release-3``)
+.. list-table:: Reference arrivals, early and late, after the clock pin (``make handoff-check``, run ``r12-1``)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -136,14 +159,14 @@ from the clock's arrival at the pin plus the reference arrival.
      - SS
      - FF
    * - ``core_clk``
-     - 232.2, 272.6 ps
-     - 157.1, 182.2 ps
+     - 238.8, 279.4 ps
+     - 162.6, 190.3 ps
    * - ``ring_clk``
-     - 49.0, 59.9 ps
-     - 34.9, 42.3 ps
+     - 49.9, 61.2 ps
+     - 35.9, 43.7 ps
    * - ``ref_clk``
-     - 43.8, 50.9 ps
-     - 33.2, 38.5 ps
+     - 48.2, 55.8 ps
+     - 36.8, 42.6 ps
 
 Each is the arrival at the register nearest the mean at that corner, without
 a driver on the clock pin.
@@ -173,7 +196,7 @@ the model disagree on a pin, or when an arc is missing. Both sides are timed
 without port drivers. At TT the model is read and its arcs are checked, with
 no comparison.
 
-.. list-table:: Worst port slack in ps, model against block (``make handoff-check``, run ``release-3``)
+.. list-table:: Worst port slack in ps, model against block (``make handoff-check``, run ``r12-1``)
    :header-rows: 1
    :widths: 20 10 14 14 14 14 14
 
@@ -186,182 +209,182 @@ no comparison.
      - largest difference
    * - ``host_in``
      - setup
-     - 94.2
-     - 94.2
-     - 296.6
-     - 296.6
+     - 73.8
+     - 73.8
+     - 265.1
+     - 265.1
      - 0.0
    * - ``host_in``
      - hold
-     - 17.3
-     - 17.3
-     - -0.2
-     - -0.2
+     - 31.5
+     - 31.5
+     - 5.2
+     - 5.2
      - 0.0
    * - ``host_out``
      - setup
-     - 258.8
-     - 224.6
-     - 406.8
-     - 391.4
-     - 34.2
+     - 230.3
+     - 190.1
+     - 412.3
+     - 384.9
+     - 40.2
    * - ``host_out``
      - hold
-     - 123.7
-     - 105.4
-     - 62.0
-     - 48.4
-     - 18.3
+     - 116.1
+     - 98.7
+     - 56.9
+     - 42.0
+     - 17.4
    * - ``dram_in``
      - setup
-     - 62.5
-     - 62.5
-     - 241.2
-     - 241.2
+     - 62.4
+     - 62.4
+     - 229.0
+     - 229.0
      - 0.0
    * - ``dram_in``
      - hold
-     - 20.0
-     - 20.0
-     - 6.0
-     - 6.0
+     - 37.2
+     - 37.2
+     - 7.1
+     - 7.1
      - 0.0
    * - ``dram_out``
      - setup
-     - 97.2
-     - 57.3
-     - 295.9
-     - 271.4
-     - 39.9
-   * - ``dram_out``
-     - hold
-     - 104.2
-     - 84.4
-     - 44.9
-     - 30.3
-     - 19.8
-   * - ``ring_in``
-     - setup
-     - 5467.8
-     - 5467.8
-     - 5705.9
-     - 5705.9
-     - 0.0
-   * - ``ring_in``
-     - hold
-     - 19.3
-     - 19.3
-     - 4.5
-     - 4.5
-     - 0.0
-   * - ``ring_out``
-     - setup
-     - 5785.1
-     - 5775.2
-     - 5883.1
-     - 5876.8
-     - 9.9
-   * - ``ring_out``
-     - hold
-     - 119.6
-     - 118.4
-     - 54.9
-     - 51.0
-     - 3.9
-   * - ``core_scan_in``
-     - setup
-     - 384.0
-     - 384.0
-     - 523.4
-     - 523.4
-     - 0.0
-   * - ``core_scan_in``
-     - hold
-     - 42.3
-     - 42.3
-     - 12.5
-     - 12.5
-     - 0.0
-   * - ``core_scan_out``
-     - setup
-     - 300.0
-     - 259.9
-     - 461.8
-     - 437.0
+     - 122.2
+     - 82.1
+     - 306.0
+     - 279.8
      - 40.1
+   * - ``dram_out``
+     - hold
+     - 107.2
+     - 85.2
+     - 47.5
+     - 29.1
+     - 22.0
+   * - ``ring_in``
+     - setup
+     - 5377.1
+     - 5377.1
+     - 5669.8
+     - 5669.8
+     - 0.0
+   * - ``ring_in``
+     - hold
+     - 20.3
+     - 20.3
+     - 7.8
+     - 7.8
+     - 0.0
+   * - ``ring_out``
+     - setup
+     - 5771.5
+     - 5761.4
+     - 5878.8
+     - 5872.3
+     - 10.1
+   * - ``ring_out``
+     - hold
+     - 124.3
+     - 122.5
+     - 56.6
+     - 53.3
+     - 3.3
+   * - ``core_scan_in``
+     - setup
+     - 392.7
+     - 392.7
+     - 534.7
+     - 534.7
+     - 0.0
+   * - ``core_scan_in``
+     - hold
+     - 24.3
+     - 24.3
+     - 12.9
+     - 12.9
+     - 0.0
+   * - ``core_scan_out``
+     - setup
+     - 330.9
+     - 290.5
+     - 486.7
+     - 459.3
+     - 40.4
    * - ``core_scan_out``
      - hold
-     - 157.6
-     - 137.6
-     - 70.0
-     - 55.8
-     - 20.0
+     - 154.0
+     - 131.0
+     - 61.4
+     - 42.8
+     - 23.0
    * - ``ring_scan_in``
      - setup
-     - 5780.0
-     - 5780.0
-     - 5856.5
-     - 5856.5
+     - 5804.3
+     - 5804.3
+     - 5873.0
+     - 5873.0
      - 0.0
    * - ``ring_scan_in``
      - hold
-     - 108.0
-     - 108.0
-     - 62.4
-     - 62.4
+     - 84.3
+     - 84.3
+     - 44.2
+     - 44.2
      - 0.0
    * - ``ring_scan_out``
      - setup
-     - 5649.7
-     - 5639.0
-     - 5801.0
-     - 5793.9
-     - 10.7
+     - 5644.3
+     - 5633.3
+     - 5800.0
+     - 5792.5
+     - 11.0
    * - ``ring_scan_out``
      - hold
-     - 267.9
-     - 269.6
-     - 137.2
-     - 136.5
-     - 1.7
+     - 271.8
+     - 273.8
+     - 139.0
+     - 138.3
+     - 2.0
    * - ``ref_scan_in``
      - setup
-     - 35833.0
-     - 35833.0
-     - 35904.0
-     - 35904.0
+     - 35779.5
+     - 35779.5
+     - 35871.5
+     - 35871.5
      - 0.0
    * - ``ref_scan_in``
      - hold
-     - 52.7
-     - 52.7
-     - 23.2
-     - 23.2
+     - 87.1
+     - 87.1
+     - 49.7
+     - 49.7
      - 0.0
    * - ``ref_scan_out``
      - setup
-     - 35684.6
-     - 35677.7
-     - 35819.1
-     - 35814.0
-     - 6.9
+     - 35613.0
+     - 35605.6
+     - 35780.2
+     - 35774.7
+     - 7.4
    * - ``ref_scan_out``
      - hold
-     - 236.6
-     - 238.5
-     - 122.1
-     - 121.3
-     - 1.9
+     - 301.5
+     - 302.2
+     - 155.7
+     - 154.5
+     - 1.2
    * - ``resets_in``
      - setup
-     - 492.5
-     - 553.2
-     - 692.3
-     - 734.3
-     - 60.7
+     - 519.7
+     - 578.7
+     - 708.9
+     - 749.1
+     - 59.0
 
 At the inputs the model gives the block's own slack. At the outputs it is
-pessimistic by up to 40 ps for setup and 20 ps for hold, because
+pessimistic by up to 40 ps for setup and 23 ps for hold, because
 flat timing credits the clock path that the launching register shares with
 the reference register, and a model has no such path. A miss at an output
 within that amount is to be judged by flat timing with the block's netlist
@@ -369,11 +392,12 @@ and parasitics. The resets are bounded to one ``core_clk`` cycle in the
 block's constraints, which the model cannot express, so their row is given
 for reference only.
 
-Note that the hold slack of the host inputs at FF is -0.2 ps on both sides
-without port drivers (``host_in`` above). Sign-off times the host inputs with
-the specification's driver and 0 ps of minimum external delay, and their
-hold is then met (hold at FF +4.0 ps over the whole block). The chip must
-give the host inputs at least the hold that the FF model requires.
+Note that the hold slack of the host inputs at FF is +5.2 ps on both sides
+without port drivers (``host_in`` above), where release 1.0 had -0.2 ps.
+Sign-off times the host inputs with the specification's driver and 0 ps of
+minimum external delay, and their hold is then met (hold at FF +4.4 ps over
+the whole block). The chip must give the host inputs at least the hold that
+the FF model requires.
 
 DRAM controller
 ===============
@@ -401,7 +425,7 @@ In functional operation the chip ties ``scan_en`` and ``test_mode`` to 0. In
 stitched after placement, so their flops follow placement and their lengths
 are read from the database.
 
-.. list-table:: Scan chains of ``release-3``, shifted by ``scripts/scan_shift_sim.py``
+.. list-table:: Scan chains of ``r12-1``, shifted by ``scripts/scan_shift_sim.py``
    :header-rows: 1
    :widths: 20 16 16 48
 
@@ -409,15 +433,11 @@ are read from the database.
      - Clock
      - Flops
      - Inversion from ``scan_in`` to ``scan_out``
-   * - 3, 7, 11, 15
+   * - 3, 6, 9, 12, 15
      - ``core_clk``
      - 817 each
      - inverted
-   * - 11 in release 1.1
-     - ``core_clk``
-     - 818
-     - none, since the added register inverts once more
-   * - 0 to 2, 4 to 6, 8 to 10, 12 to 14
+   * - 0 to 2, 4, 5, 7, 8, 10, 11, 13, 14
      - ``core_clk``
      - 816 each
      - none
@@ -434,6 +454,11 @@ Every scan flop is an ``SDFHx1``, whose only output is ``QN``, so each flop
 inverts the chain and a chain of odd length inverts the pattern. No chain has
 a lockup latch, because every chain stays on one clock. A full load of the
 core chains takes 817 shift cycles.
+
+The chains were stitched again for release 1.2, so test patterns of the
+earlier releases do not apply to it. In release 1.0 the chains of 817 flops
+are 3, 7, 11 and 15, and release 1.1 adds its register to chain 11, which
+then has 818 flops and does not invert.
 
 Supply
 ======
@@ -465,15 +490,18 @@ The chip feeds the block through its M9 straps. The IR-drop analysis takes
 the chip grid's bumps as ideal sources 40 um apart along every third M9 strap
 of each net (``VSS`` at x = 6.16 + 21.6k um, ``VDD`` at x = 16.96 + 21.6k um,
 y = 25, 65, 105 and 145 um), 20 points on ``VDD`` and 24 on ``VSS``
-(``[power]`` in ``signoff/northing_ecc.toml``). A ``VDD`` M8 strap lies under
-every row of feed points. With that feed the sign-off analysis of
-``release-3`` gave 1.44% on ``VDD`` (10.1 mV) and 1.29% on ``VSS`` (9.0 mV)
-against 2%, both at the buffer SRAMs. A chip feed sparser than 40 um would
-add to the drop. The specification counts 3 mW for each of the ten SRAMs.
-Sign-off's power analysis of ``release-3`` gave 71.2 mW for the whole block
-at TT in the full-load window of the testbench, and the drop analysis uses
-that workload. It is an estimate, because the SRAMs' power comes from their
-typical-only model.
+(``[power]`` in ``signoff/northing_ecc_common.toml``, shared by every
+release). A ``VDD`` M8 strap lies under every row of feed points. With that
+feed the sign-off analysis of ``r12-1`` gave 1.46% on ``VDD`` (10.2 mV) and
+1.32% on ``VSS`` (9.2 mV) against 2%, both at the buffer SRAMs (1.44% and
+1.29% in release 1.0). A chip feed sparser than 40 um would add to the drop.
+The specification counts 3 mW for each of the ten SRAMs. Sign-off's power
+analysis of ``r12-1`` gave 72.8 mW for the whole block at TT in the full-load
+window of the testbench (71.2 mW in release 1.0), and the drop analysis uses
+that workload. Both figures are estimates, because the SRAMs' power comes
+from their typical-only model. In the idle window of the same testbench the
+project's power check gives 10.8% of the full-load power, against a limit of
+15%.
 
 Typical-only SRAM model
 =======================

@@ -234,6 +234,12 @@ What failed or was not checked
   rows with their causes). No cell or power recovery was tried.
 - Clock trunk: core_clk skew 88.0 ps at SS, from the buffer tree (pending
   row ``r12 clock trunk``).
-- The hand-off views were built and read back after the sign-off (integration
-  notes); the release run of all three configurations from an empty build
-  folder was not made in this session.
+- The release run of all three configurations from an empty build folder
+  was not made.
+
+``make handoff`` and ``make handoff-check`` built release 1.2's views from
+this database and read them back (``handoff exit 0``); the integration notes
+give their figures. CI (``.ci/run``) from a fresh clone with an empty HOME
+exited 0 at commit ``0808157`` in 1,193 s and at commit ``d05b07a`` in
+1,032 s, with the placement fault test at 31 of 31 cases on the release 1.2
+placement.
