@@ -47,7 +47,9 @@ CTS_INPUTS = build/stamps/place-$(FLOW_VARIANT) flow/config.mk flow/constraints 
 ROUTE_INPUTS = build/stamps/cts-$(FLOW_VARIANT) flow/config.mk $(SCRIPTS)/pre_global_route.tcl $(FLOW_HOOKS)
 ECO_INPUTS = build/stamps/route-$(FLOW_VARIANT) $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/eco_route.tcl $(FLOW_HOOKS)
 SWAP_INPUTS = build/stamps/eco-$(FLOW_VARIANT) $(SCRIPTS)/swap_extract.tcl $(SCRIPTS)/eco_swap.tcl $(FLOW_HOOKS)
-FINAL_INPUTS = build/stamps/swap-$(FLOW_VARIANT) flow/config.mk $(SCRIPTS)/pre_final_report.tcl $(FLOW_HOOKS)
+# a variant may add a stage of its own between the threshold swaps and the final stage
+FINAL_AFTER ?= swap
+FINAL_INPUTS = build/stamps/$(FINAL_AFTER)-$(FLOW_VARIANT) flow/config.mk $(SCRIPTS)/pre_final_report.tcl $(FLOW_HOOKS)
 
 synth:
 	@if $(STAGE) fresh synth-$(FLOW_VARIANT) $(SYNTH_INPUTS) && [ -f $(FLOW_OBJECTS)/core_area.mk ]; then \
@@ -120,7 +122,7 @@ swap: eco
 	@if $(STAGE) fresh swap-$(FLOW_VARIANT) $(SWAP_INPUTS) && [ -f $(FLOW_RESULTS)/5_route_pre_swap.odb ]; then \
 	  echo "swap: inputs unchanged"; touch $(FLOW_RESULTS)/5_route.odb; \
 	else \
-	  rm -f $(FLOW_RESULTS)/6_* && \
+	  rm -f $(FLOW_RESULTS)/6_* $(FLOW_RESULTS)/5_route_pre_close.odb && \
 	  if [ ! -f $(FLOW_RESULTS)/5_route_pre_swap.odb ]; then cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_pre_swap.odb; fi && \
 	  $(FLOW_MAKE) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/swap_extract.tcl RUN_LOG_NAME_STEM=5_5_swap_extract run && \
 	  $(FLOW_MAKE) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap run && \
@@ -128,7 +130,7 @@ swap: eco
 	fi
 
 # final database, reports and GDS
-final: swap
+final: $(FINAL_AFTER)
 	@if $(STAGE) fresh final-$(FLOW_VARIANT) $(FINAL_INPUTS) && [ -f $(FLOW_RESULTS)/6_final.gds ]; then \
 	  echo "final: inputs unchanged"; touch $(FLOW_RESULTS)/6_*; \
 	else \
