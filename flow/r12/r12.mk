@@ -84,6 +84,44 @@ close: swap
 	  $(STAGE) stamp close-$(FLOW_VARIANT) $(CLOSE_INPUTS); \
 	fi
 
+# placement checks of release 1.2, as CI runs them
+R12_PLACED = $(R12_RESULTS)/3_place.odb
+R12_FLOORPLAN = $(R12_RESULTS)/2_floorplan.odb
+
+.PHONY: r12-early r12-check-placement r12-check-placement-faults r12-vt-share r12-reset-check
+r12-early: r12-place
+	signoff run $(R12_CONFIG) --early $(R12_PLACED) --out $(BUILD)/signoff/r12-early
+
+r12-check-placement: r12-place
+	$(PYTHON) scripts/check_placement.py $(R12_PLACED) --floorplan $(R12_FLOORPLAN) --region log
+
+r12-check-placement-faults: r12-place
+	$(PYTHON) tests/check_placement_faults.py --results $(R12_RESULTS) --region log --scratch $(BUILD)/checks/placement_faults_r12
+
+r12-vt-share: r12-place
+	$(PYTHON) scripts/check_vt_share.py $(R12_PLACED)
+
+r12-reset-check: r12-synth
+	$(PYTHON) scripts/reset_x_check.py --require-netlist --design $(R12_DESIGN) --netlist $(R12_RESULTS)/1_2_yosys.v --work $(BUILD)/checks/reset_x_r12
+
+# sign-off of release 1.2 and the project's checks on its final database
+R12_FINAL_ODB = $(R12_RESULTS)/6_final.odb
+R12_SIGNOFF_OUT = $(BUILD)/signoff/r12
+R12_OWN_CHECKS = \
+	"r12 utilization, floorplan and log region|$(PYTHON) scripts/check_placement.py $(R12_FINAL_ODB) --floorplan $(R12_FLOORPLAN) --region log" \
+	"r12 SLVT share|$(PYTHON) scripts/check_vt_share.py $(R12_FINAL_ODB)" \
+	"r12 clock trunk|$(PYTHON) scripts/trunk_report.py --odb $(R12_FINAL_ODB) --spef-dir $(R12_SIGNOFF_OUT)/parasitics --out $(BUILD)/trunk/r12/trunk_report.txt" \
+	"r12 idle power|$(PYTHON) scripts/power_check.py --odb $(R12_FINAL_ODB) --design $(R12_DESIGN) --work $(BUILD)/power/r12" \
+	"r12 scan shift|$(PYTHON) scripts/scan_shift_sim.py $(R12_FINAL_ODB) --work $(BUILD)/checks/scan_shift_r12" \
+	"r12 four-state reset|$(PYTHON) scripts/reset_x_check.py --require-netlist --design $(R12_DESIGN) --netlist $(R12_RESULTS)/1_2_yosys.v --work $(BUILD)/checks/reset_x_r12"
+
+.PHONY: signoff-run-r12 signoff-scripts-r12
+signoff-run-r12: r12-source
+	signoff run $(R12_CONFIG) --out $(R12_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+signoff-scripts-r12:
+	@$(call run-checks,$(R12_OWN_CHECKS))
+
 # approach of the nets that the closing ECO routed again to the ruled clock wires, since its route
 # relaxes the rules' spacing
 .PHONY: r12-ndr-spacing
