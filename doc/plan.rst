@@ -944,8 +944,9 @@ Murphi models
 ``make model-murphi`` runs two models with rumur, outside CI, with
 stuck-state deadlock detection on. Each rule is one core_clk cycle in which
 every input is chosen freely. The script fails when a model reports an error or
-runs past 300 s. It also builds each model with its ``BROKEN`` constant set and
-fails unless the expected counterexample appears.
+runs past 300 s. It also builds each model with each of its fault constants
+(``BROKEN``, and ``SHARED_WAIT`` in ``scrub_order``) set and fails unless the
+expected counterexample appears.
 
 .. list-table::
    :header-rows: 1
@@ -954,18 +955,24 @@ fails unless the expected counterexample appears.
    * - Model
      - Checks
      - Leaves out
-   * - ``scrub_order``, scrub read-modify-write against host writes
+   * - ``scrub_order``, scrub read-modify-write in both slots against host writes
      - W1, W2, the six-entry FIFO, the ready and grant rules, ownership,
-       cancel, the load-cycle abort and ``write_path_match``. At quiescence
-       DRAM holds the newest host write of every line, a write-back never
-       changes a line's data, host writes reach DRAM in acceptance order, the
-       FIFO never overflows, no host line is accepted while the grant holds
-       ``m2s_wr_ready`` low, the write-back wait is bounded and the write path
-       can always drain.
-     - one slot instead of two, the scrubbed line and one other, three host
-       writes, a wait bound of 2 instead of 16, the read path folded into a
-       return 1 to 3 cycles after the read, data as the version of the host
-       write, line class as write-back needed or not, resets and poison
+       cancel, the load-cycle abort and ``write_path_match`` in each slot, each
+       slot's own wait count and the presentation of the slot pending first.
+       Reads of two lines return in either order. At quiescence DRAM holds the
+       newest host write of every line, a write-back never changes a line's
+       data, host writes reach DRAM in acceptance order, the FIFO never
+       overflows, no host line is accepted while the grant holds
+       ``m2s_wr_ready`` low, every pending write-back with FIFO room is granted
+       by its bound (from its own pending cycle, or two cycles after the
+       previous grant) and the write path can always drain.
+     - two scrubbed lines and one written only by the host, two host writes,
+       a wait bound of 3 instead of 16, the read path folded into a return 2
+       to 4 cycles after the read, data as the version of the host write, line
+       class as write-back needed or not, resets, poison and scrub pacing. The
+       bound is checked for lateness only, so a grant in the cycle after a
+       grant would pass unseen, and the arbiter and the check share one count
+       of committed entries
    * - ``credit_loop``, read credits and response buffer across a core reset
      - credit conservation in every state, no buffer overflow or output-stage
        overrun, responses in return order with none lost or repeated, the
@@ -976,9 +983,10 @@ fails unless the expected counterexample appears.
        same cycle (no synchronizer delay, no length), at most one read issued
        and one credit received a cycle
 
-The figures are from one run of ``model/murphi/run.sh``, 7 s of wall time in
-all with compilation, except the 4-credit run, which was made by hand outside
-the script. Every model finished in under a second.
+The figures are from one run of ``model/murphi/run.sh``, 168 s of wall time
+in all with compilation, except the 4-credit run, which was made by hand
+outside the script. ``scrub_order`` took 98 s on four threads, most of it in
+the liveness proof, which runs on one.
 
 .. list-table::
    :header-rows: 1
@@ -989,8 +997,8 @@ the script. Every model finished in under a second.
      - Rules fired
      - Result
    * - ``scrub_order``
-     - 2,737
-     - 17,726
+     - 631,980
+     - 6,611,754
      - no error, liveness proved
    * - ``credit_loop``
      - 1,092
@@ -1001,15 +1009,23 @@ the script. Every model finished in under a second.
      - 50,304
      - no error
    * - ``scrub_order``, ``BROKEN``
-     - 2,307
-     - 14,130
-     - "scrub write-back overwrites a newer host write" after 10 cycles
+     - 499,624
+     - 4,491,995
+     - "scrub write-back overwrites a newer host write" after 12 cycles
+   * - ``scrub_order``, ``SHARED_WAIT`` (one wait count for both slots, cleared on every grant)
+     - 150,916
+     - 1,087,974
+     - "write-back granted after its bound" after 8 cycles
    * - ``credit_loop``, ``BROKEN``
      - 15
      - 36
      - "read issued before the reset returns after it" after 3 steps
 
-Four mutations made by hand were each caught: no ``write_path_match`` at the
+On the two-slot ``scrub_order``, three faults made by hand were each caught:
+presenting the slot that became pending last, clearing each slot's wait count
+on any grant (both as the bound), and a forced grant that ignores FIFO room
+(as a FIFO overflow). Before it had two slots, four mutations made by hand
+were each caught: no ``write_path_match`` at the
 read transfer, no wait bound on the grant, freed credits dropped, and a bypass
 that ignores the output stage's second entry. A bypass that ignores a queue
 read in flight was not caught. With 3 credits and the modelled loop latency no

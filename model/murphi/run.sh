@@ -28,27 +28,30 @@ check() {
     fi
 }
 
-# the variant switch is a constant in the model, so the broken model is the same file with it set
+# each variant switch is a constant in the model, so a broken model is the same file with it set
 check_broken() {
-    local name=$1 message=$2
-    sed 's/^\(  BROKEN: *\)false;/\1true;/' "$here/$name.m" > "$out/${name}_broken.m"
-    if cmp -s "$here/$name.m" "$out/${name}_broken.m"; then
-        echo "FAIL ${name}_broken: no BROKEN constant to set"
+    local name=$1 constant=$2 message=$3
+    local variant=${name}_${constant,,}
+    sed "s/^\(  $constant: *\)false;/\1true;/" "$here/$name.m" > "$out/$variant.m"
+    if cmp -s "$here/$name.m" "$out/$variant.m"; then
+        echo "FAIL $variant: no $constant constant to set"
         status=1
         return
     fi
-    verify "${name}_broken" "$out/${name}_broken.m" 1
+    verify "$variant" "$out/$variant.m" 1
     local result=$?
-    if [ $result -eq 1 ] && grep -q "$message" "$out/${name}_broken.log"; then
-        echo "PASS ${name}_broken shows: $message ($(grep -c '^Rule' "$out/${name}_broken.log") steps, trace in $out/${name}_broken.log)"
+    if [ $result -eq 1 ] && grep -q "$message" "$out/$variant.log"; then
+        echo "PASS $variant shows: $message ($(grep -c '^Rule' "$out/$variant.log") steps, trace in $out/$variant.log)"
     else
-        echo "FAIL ${name}_broken (exit $result) did not show: $message"
+        [ $result -eq 124 ] && echo "time-out after $limit s" >> "$out/$variant.log"
+        echo "FAIL $variant (exit $result) did not show: $message"
         status=1
     fi
 }
 
 check scrub_order
 check credit_loop
-check_broken scrub_order "scrub write-back overwrites a newer host write"
-check_broken credit_loop "read issued before the reset returns after it"
+check_broken scrub_order BROKEN "scrub write-back overwrites a newer host write"
+check_broken scrub_order SHARED_WAIT "write-back granted after its bound"
+check_broken credit_loop BROKEN "read issued before the reset returns after it"
 exit $status

@@ -108,7 +108,8 @@ undecided, and `scripts/equiv_rest_check.py` proves what it leaves.
 | `make ci` | the test command: reference-model tests, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0 and for the patched RTL of release 1.2, the release 1.2 flow through placement with global route, `signoff run --early` on its placed database, the placement check with the log region and its fault test, the equivalence-point check's fault test, the SLVT share and the four-state reset check on the release 1.2 netlist; release 1.0's placement and release 1.1's patched bench are not in it, since all their inputs are locked |
 | `make signoff` | everything from a clean checkout: release 1.0 to GDS, the release 1.1 ECO on its database and release 1.2 to GDS, side by side (`make -j3` inside, with detailed routes taking turns through `build/route.lock`), then `signoff run` in full on each configuration and the project's own checks on each database as soon as it is final (utilization, floorplan and log region, SLVT share, clock trunk, idle power, scan shift, four-state reset, and for the ECO the equivalence points that the command leaves undecided); it fails if any part fails |
 | `make r12-source`, `make r12-bench`, `make r12-function` | the copy of the RTL and testbench with both patches in `build/r12`, and its bench, coverage and mutants |
-| `make r12-synth` to `make r12-final` | the release 1.2 flow by stage (flow variant `r12`, settings `flow/r12/config.mk`) |
+| `make r12-synth` to `make r12-final` | the release 1.2 flow by stage (flow variant `r12`, settings `flow/r12/config.mk`), with the closing ECO (`make r12-close`) between the threshold swaps and the final stage |
+| `make r12-ndr-spacing` | the approach of the nets that the closing ECO routed again to the ruled clock wires (`scripts/ndr_spacing.py`) |
 | `make r12-early`, `make r12-check-placement`, `make r12-check-placement-faults`, `make r12-vt-share`, `make r12-reset-check` | the checks that CI runs on the release 1.2 placement and netlist |
 | `make eco-source`, `make eco-bench`, `make eco-function` | the patched copy of the RTL and testbench in `build/eco1`, and its bench, coverage and mutants |
 | `make eco-edit`, `make eco-route`, `make eco-extract`, `make eco-repair`, `make eco-final` | the release 1.1 ECO by stage (flow variant `eco1`): hand edits and incremental global route, detailed route of the changed nets, extraction and timing of the changed paths, threshold swaps, fill and GDS |
@@ -188,9 +189,11 @@ sessions, and is created empty otherwise.
   a routed ECO, and none was made.
 - Releases 1.0 and 1.1 keep the write-back wait of their RTL: the second of
   two pending scrub write-backs can wait up to 34 cycles for its grant while
-  the host writes in every cycle. The Murphi model of scrub order keeps one
-  write-back slot and does not cover that bound; the testbench run
-  `wait_bound` does.
+  the host writes in every cycle. The testbench run `wait_bound` and the
+  two-slot Murphi model of scrub order (`make model-murphi`, whose
+  `SHARED_WAIT` variant is that fault) cover the bound. The model checks
+  lateness only, with a bound of 3 cycles and two host writes
+  (specification, Murphi models).
 - The release run of all three configurations (`make signoff
   SIGNOFF_FLAGS=--release` from an empty build folder) has not been made
   with release 1.2; `make signoff` builds them side by side, which was only
