@@ -69,11 +69,13 @@ set changed {}
 if {$::env(CLOSE_EDITS)} {
   # Trunk widths. The deck allows no width on M4 to M7 that is an even multiple of the layer's
   # minimum, and the double-width rule left line ends of that width on M4 and M5 beside the root
-  # buffer. Each such width becomes the width of a wire across two tracks (three times the minimum),
-  # and the nets with the rule are routed again.
+  # buffer. Each such width becomes the width of a wire across two tracks (three times the minimum).
+  # On M1 to M3 the rule's wires are the gates' pin access, where a rerouted double-width M2 wire
+  # came 9 nm from a neighbour's (M2.S.1) with the router reporting none, so those take the layer's
+  # width and keep the double spacing. The nets with the rule are routed again.
   foreach rule [$block getNonDefaultRules] {
     set widened 0
-    foreach layer_name {M4 M5 M6 M7} {
+    foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
       set layer [$tech findLayer $layer_name]
       set layer_rule [$rule getLayerRule $layer]
       if {$layer_rule == "NULL"} {
@@ -81,11 +83,15 @@ if {$::env(CLOSE_EDITS)} {
       }
       set minimum [$layer getWidth]
       set width [$layer_rule getWidth]
-      if {$width % (2 * $minimum) == 0} {
+      if {$layer_name in {M1 M2 M3} && $width > $minimum} {
+        $layer_rule setWidth $minimum
+      } elseif {$layer_name ni {M1 M2 M3} && $width % (2 * $minimum) == 0} {
         $layer_rule setWidth [expr {$width + $minimum}]
-        puts "close: rule [$rule getName] $layer_name width $width -> [$layer_rule getWidth]"
-        set widened 1
+      } else {
+        continue
       }
+      puts "close: rule [$rule getName] $layer_name width $width -> [$layer_rule getWidth]"
+      set widened 1
     }
     if {$widened} {
       foreach net [$block getNets] {
