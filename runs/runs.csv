@@ -42,3 +42,6 @@ r12-place-g,2026-12-25,e3cc6c6,placement and global route with the register bloc
 r12-place-c2,2026-12-25,e3cc6c6,placement with the log region raised 10 um (attempt C2; the committed floorplan),-42.45,,-0.96,0,,19673,,2026-12-25-r12-region.rst,placed wire 697644 um; after the tree and global-route repair (margin 50 ps) +50.40 ps and overflow 0
 r12-1,2026-12-26,e3cc6c6,release 1.2 to GDS from attempt C2 and sign-off with --record,33.36,0,4.40,0,0,19673,59515,2026-12-26-r12-1.rst,SIGNOFF FAIL: 27 passed; failed: clocks (slew 73.7 ps at TT on one pin) and goals (cells 59515, wire 631679 um, power 72.8 mW); equiv every point decided; own checks pass but core_clk skew 88.0 ps
 r12-2,2026-12-26,518d8c2,release 1.2 with the write-back wait repair to GDS and sign-off with --record,30.19,0,2.51,0,0,19673,61022,2026-12-26-r12-2.rst,"SIGNOFF OPEN: drc (6 markers M4.W.3/M5.W.3 at the core_clk pin), clocks (port skew 57.5 ps), electrical (5 slew pins), goals (hold FF +2.5 ps, cells 61022, wire 632903 um, power 72.9 mW), each on a pending row; frozen passes; clock trunk 363.7 ps and 92.1 ps skew; routes on 14 threads"
+r12-3a,2026-12-26,uncommitted (round 1 of 6255e03 alone),closing ECO round 1 on the r12-2 database and sign-off,46.51,0,0.53,0,0,19673,61044,2026-12-26-r12-3.rst,"SIGNOFF FAIL only on pending rows with nothing left to hold (drc, clocks port skew 25.4 ps, electrical); hold FF +0.5 ps at the log SRAM after the leaf buffer removal lightened clknet_1_0; trunk report passes (335.9 ps, 64.0 ps skew)"
+r12-3b,2026-12-26,6255e03,closing ECO both rounds and sign-off,45.92,0,6.22,0,1,19673,61054,2026-12-26-r12-3.rst,"SIGNOFF FAIL: M2.S.1 and routing Metal_Spacing between the rerouted trunk clk_root696 (36 nm M2 at a gate CLK pin) and net2038; hold goals pass; handoff stopped"
+r12-3,2026-12-26,9cff6ba,closing ECO both rounds with the trunk rule at the layer's width on M1 to M3 and sign-off with --record,46.25,0,6.22,0,0,19673,61054,2026-12-26-r12-3.rst,"SIGNOFF OPEN: goals only (cells 61054, wire 632389 um, power 72.8 mW), each on a pending row; drc, routing, clocks, electrical pass; project checks pass, trunk 335.7 ps and 64.2 ps skew; 11 rerouted nets at LEF spacing beside ruled clock nets"

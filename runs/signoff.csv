@@ -43,16 +43,16 @@ northing_ecc_r12,bench_idle_end_ns,7170.25
 northing_ecc_r12,bench_idle_start_ns,5670.25
 northing_ecc_r12,bench_load_end_ns,3233.25
 northing_ecc_r12,bench_load_start_ns,1233.25
-northing_ecc_r12,cell_area_um2,9648.4
+northing_ecc_r12,cell_area_um2,9653.33
 northing_ecc_r12,core_area_um2,19672.9
 northing_ecc_r12,die_area_um2,20920.8
 northing_ecc_r12,excepted_endpoints,400
 northing_ecc_r12,exceptions,18
-northing_ecc_r12,hold_slack_ns,0.002511
+northing_ecc_r12,hold_slack_ns,0.006216
 northing_ecc_r12,max_delays_ns,1
 northing_ecc_r12,period_ns,1
-northing_ecc_r12,power_mw,72.8835
-northing_ecc_r12,setup_slack_ns,0.03019
+northing_ecc_r12,power_mw,72.8432
+northing_ecc_r12,setup_slack_ns,0.046248
 northing_ecc_r12,synth_cells,48538
 northing_ecc_r12,timed_endpoints,56952
-northing_ecc_r12,wire_length_um,632903
+northing_ecc_r12,wire_length_um,632389
