@@ -12,39 +12,27 @@ the outline and pins, the timing models and their limits, the supply
 connection and the test ports.
 
 This manual describes release 1.2. Every figure here is read from its final
-database (flow variant ``r12``, run ``r12-2``, run record "Release 1.2 with
-the write-back wait repair (r12-2)"), from its sign-off run, or from the
-hand-over views and their read-back built from both with ``make handoff`` and
-``make handoff-check``.
+database (flow variant ``r12``, run ``r12-3``, run record "Release 1.2
+closing ECO (r12-3)"), from its sign-off run, or from the hand-over views and
+their read-back built from both with ``make handoff`` and ``make
+handoff-check``.
 Figures of release 1.0 are given for comparison only and come from its
 release run ``release-3`` (commit ``11633cc``, run record "Release run from a
 clean checkout").
 
-Release 1.2 is not signed off. Its sign-off run ends in SIGNOFF OPEN, every
-failing check being an open item, and the project's ``core_clk`` trunk report
-fails as well:
-
-* ``drc`` finds four markers of M4.W.3 and two of M5.W.3 beside the
-  ``core_clk`` pin, at about (61, 3) um.
-* ``electrical`` finds five data pins of the read path over the 320 ps slew
-  limit at SS, the worst at 424.5 ps.
-* ``clocks`` fails because ``u_write.w1_host_valid``, a port register, is
-  clocked 57.5 ps after the mean of the port registers at SS, against at most
-  50 ps.
-* ``goals`` fails because hold at FF is +2.5 ps against release 1.0's
-  +4.0 ps, and the block has 61,022 placed cells, 632,903 um of routed wire
-  and 72.9 mW at TT, against release 1.0's 57,512 cells, 584,967 um and
-  71.2 mW.
-* The trunk report gives a ``core_clk`` latency of up to 363.7 ps and a skew
-  of 92.1 ps at SS, against at most 350 and 80 ps.
-
-Timing is met at every corner, with a setup slack of +30.2 ps at SS and hold
-slacks of +23.3, +15.6 and +2.5 ps at SS, TT and FF. Release 1.0 is the last
-release that passed sign-off.
+Release 1.2 is not signed off. Its sign-off run ends in SIGNOFF OPEN on
+``goals`` alone: the block has 61,054 placed cells, 632,389 um of routed wire
+and 72.8 mW at TT, against release 1.0's 57,512 cells, 584,967 um and
+71.2 mW. Every other check passes. Timing is met at every corner, with a
+setup slack of +46.2 ps at SS and hold slacks of +23.7, +14.0 and +6.2 ps at
+SS, TT and FF, and the project's ``core_clk`` trunk report passes (latest
+sink 335.7 ps at SS, 64.2 ps of skew). Release 1.0 is the last release that
+passed sign-off.
 
 Release 1.2 is the RTL of release 1.1 (release 1.0 with ``CONTROL[1]``, the
 scrub log mask) with the scrub write-back wait repair, built again in full,
-with a placement region for the error log. The repair changes when a second
+with a placement region for the error log and a closing ECO on the routed
+database. The repair changes when a second
 pending write-back is granted (Interface specification, Host writes) and no
 port or register. Sign-off holds its outline, pins and pin order to those of release 1.0,
 and its LEF abstract is the same as release 1.0's, so the pin tables and port
@@ -158,7 +146,7 @@ reference arrival below. An input must be valid at the pin within its budget,
 and an output is valid there by the period less its budget, both counted from
 the clock's arrival at the pin plus the reference arrival.
 
-.. list-table:: Reference arrivals, early and late, after the clock pin (``make handoff-check``, run ``r12-2``)
+.. list-table:: Reference arrivals, early and late, after the clock pin (``make handoff-check``, run ``r12-3``)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -166,10 +154,10 @@ the clock's arrival at the pin plus the reference arrival.
      - SS
      - FF
    * - ``core_clk``
-     - 242.5, 287.3 ps
-     - 167.0, 193.4 ps
+     - 243.0, 286.4 ps
+     - 166.7, 193.4 ps
    * - ``ring_clk``
-     - 48.1, 59.1 ps
+     - 48.2, 59.1 ps
      - 33.9, 41.0 ps
    * - ``ref_clk``
      - 47.8, 55.5 ps
@@ -203,7 +191,7 @@ the model disagree on a pin, or when an arc is missing. Both sides are timed
 without port drivers. At TT the model is read and its arcs are checked, with
 no comparison.
 
-.. list-table:: Worst port slack in ps, model against block (``make handoff-check``, run ``r12-2``)
+.. list-table:: Worst port slack in ps, model against block (``make handoff-check``, run ``r12-3``)
    :header-rows: 1
    :widths: 20 10 14 14 14 14 14
 
@@ -216,66 +204,66 @@ no comparison.
      - largest difference
    * - ``host_in``
      - setup
-     - 87.0
-     - 87.0
-     - 287.3
-     - 287.3
+     - 70.3
+     - 70.3
+     - 288.5
+     - 288.5
      - 0.0
    * - ``host_in``
      - hold
-     - 26.4
-     - 26.4
-     - 5.8
-     - 5.8
+     - 26.8
+     - 26.8
+     - 5.2
+     - 5.2
      - 0.0
    * - ``host_out``
      - setup
-     - 191.0
-     - 147.7
-     - 374.9
-     - 349.7
-     - 43.3
+     - 210.3
+     - 168.3
+     - 391.7
+     - 366.1
+     - 42.0
    * - ``host_out``
      - hold
-     - 117.7
-     - 96.2
-     - 56.3
-     - 42.5
-     - 21.5
-   * - ``dram_in``
-     - setup
-     - 78.0
-     - 78.0
-     - 255.7
-     - 255.7
-     - 0.0
-   * - ``dram_in``
-     - hold
-     - 26.1
-     - 26.1
-     - -0.1
-     - -0.1
-     - 0.0
-   * - ``dram_out``
-     - setup
-     - 126.5
-     - 83.8
-     - 294.9
-     - 280.0
+     - 117.3
+     - 97.2
+     - 56.8
      - 42.7
+     - 20.1
+   * - ``dram_in``
+     - setup
+     - 60.3
+     - 60.3
+     - 256.1
+     - 256.1
+     - 0.0
+   * - ``dram_in``
+     - hold
+     - 26.3
+     - 26.3
+     - 5.7
+     - 5.7
+     - 0.0
+   * - ``dram_out``
+     - setup
+     - 125.4
+     - 85.0
+     - 294.4
+     - 279.7
+     - 40.4
    * - ``dram_out``
      - hold
-     - 110.0
-     - 85.9
-     - 49.7
-     - 34.8
-     - 24.1
+     - 109.5
+     - 86.8
+     - 50.0
+     - 34.7
+     - 22.7
    * - ``ring_in``
      - setup
-     - 5382.5
-     - 5382.5
-     - 5669.2
-     - 5669.2
+     - 5382.3
+     - 5382.3
+     - 5669.1
+     - 5669.1
      - 0.0
    * - ``ring_in``
      - hold
@@ -288,8 +276,8 @@ no comparison.
      - setup
      - 5780.0
      - 5769.8
-     - 5877.8
-     - 5871.4
+     - 5877.7
+     - 5871.3
      - 10.2
    * - ``ring_out``
      - hold
@@ -300,32 +288,32 @@ no comparison.
      - 3.8
    * - ``core_scan_in``
      - setup
-     - 377.9
-     - 377.9
+     - 378.7
+     - 378.7
      - 528.6
      - 528.6
      - 0.0
    * - ``core_scan_in``
      - hold
-     - 19.0
-     - 19.0
-     - 6.5
-     - 6.5
+     - 19.2
+     - 19.2
+     - 5.9
+     - 5.9
      - 0.0
    * - ``core_scan_out``
      - setup
-     - 326.7
-     - 282.3
-     - 473.2
-     - 447.2
-     - 44.4
+     - 325.8
+     - 282.7
+     - 473.0
+     - 446.7
+     - 43.1
    * - ``core_scan_out``
      - hold
-     - 170.1
-     - 144.4
-     - 67.6
-     - 51.7
-     - 25.7
+     - 169.7
+     - 145.5
+     - 68.1
+     - 51.9
+     - 24.2
    * - ``ring_scan_in``
      - setup
      - 5811.0
@@ -342,17 +330,17 @@ no comparison.
      - 0.0
    * - ``ring_scan_out``
      - setup
-     - 5667.2
-     - 5656.5
-     - 5808.6
-     - 5801.8
+     - 5667.0
+     - 5656.3
+     - 5808.4
+     - 5801.6
      - 10.7
    * - ``ring_scan_out``
      - hold
-     - 252.2
-     - 253.9
-     - 132.0
-     - 131.3
+     - 252.4
+     - 254.1
+     - 132.1
+     - 131.4
      - 1.7
    * - ``ref_scan_in``
      - setup
@@ -370,25 +358,25 @@ no comparison.
      - 0.0
    * - ``ref_scan_out``
      - setup
-     - 35624.7
-     - 35617.3
-     - 35789.0
-     - 35783.4
-     - 7.4
+     - 35624.9
+     - 35617.6
+     - 35789.1
+     - 35783.5
+     - 7.3
    * - ``ref_scan_out``
      - hold
-     - 291.7
-     - 296.9
-     - 146.8
-     - 147.2
+     - 291.4
+     - 296.6
+     - 146.6
+     - 147.1
      - 5.2
    * - ``resets_in``
      - setup
-     - 514.2
-     - 572.2
+     - 515.0
+     - 573.1
      - 701.7
      - 741.4
-     - 58.0
+     - 58.1
 
 At the inputs the model gives the block's own slack. At the outputs it is
 pessimistic by up to 45 ps for setup and 26 ps for hold, because
@@ -399,11 +387,9 @@ and parasitics. The resets are bounded to one ``core_clk`` cycle in the
 block's constraints, which the model cannot express, so their row is given
 for reference only.
 
-Note that the hold slack of the DRAM controller inputs at FF is -0.1 ps on
-both sides without port drivers (``dram_in`` above). Sign-off times the
-inputs with the specification's driver and 0 ps of minimum external delay,
-and their hold is then met (hold at FF +2.5 ps over the whole block). The
-chip must give these inputs at least the hold that the FF model requires.
+Without port drivers the functional inputs' hold slacks at FF are +5.2 to
++10.5 ps on both sides (``host_in``, ``dram_in`` and ``ring_in`` above). The
+chip must give every input at least the hold that the FF model requires.
 
 DRAM controller
 ===============
@@ -431,7 +417,7 @@ In functional operation the chip ties ``scan_en`` and ``test_mode`` to 0. In
 stitched after placement, so their flops follow placement and their lengths
 are read from the database.
 
-.. list-table:: Scan chains of ``r12-2``, shifted by ``scripts/scan_shift_sim.py``
+.. list-table:: Scan chains of ``r12-3``, shifted by ``scripts/scan_shift_sim.py``
    :header-rows: 1
    :widths: 20 16 16 48
 
@@ -498,15 +484,15 @@ of each net (``VSS`` at x = 6.16 + 21.6k um, ``VDD`` at x = 16.96 + 21.6k um,
 y = 25, 65, 105 and 145 um), 20 points on ``VDD`` and 24 on ``VSS``
 (``[power]`` in ``signoff/northing_ecc_common.toml``, shared by every
 release). A ``VDD`` M8 strap lies under every row of feed points. With that
-feed the sign-off analysis of ``r12-2`` gave 1.46% on ``VDD`` (10.2 mV, at a
-buffer SRAM) and 1.34% on ``VSS`` (9.4 mV, at a clock buffer beside the buffer
-SRAMs) against 2% (1.44% and 1.29% in release 1.0). A chip feed sparser than 40 um would add to the drop.
+feed the sign-off analysis of ``r12-3`` gave 1.46% on ``VDD`` (10.2 mV, at a
+buffer SRAM) and 1.32% on ``VSS`` (9.2 mV, at another buffer SRAM) against 2%
+(1.44% and 1.29% in release 1.0). A chip feed sparser than 40 um would add to the drop.
 The specification counts 3 mW for each of the ten SRAMs. Sign-off's power
-analysis of ``r12-2`` gave 72.9 mW for the whole block at TT in the full-load
+analysis of ``r12-3`` gave 72.8 mW for the whole block at TT in the full-load
 window of the testbench (71.2 mW in release 1.0), and the drop analysis uses
 that workload. Both figures are estimates, because the SRAMs' power comes
 from their typical-only model. In the idle window of the same testbench the
-project's power check gives 10.55% of the full-load power, against a limit
+project's power check gives 10.41% of the full-load power, against a limit
 of 15%.
 
 Typical-only SRAM model

@@ -236,3 +236,14 @@ spacing (six on M3 at 0.018 um, three on M4 and two on M5 at 0.024 um, the
 LEF's spacing), none closer than the LEF's, since the route relaxes the rules'
 spacing as release 1.1's did. The script exits 1 on those 11. Sign-off holds
 ruled nets to the LEF's spacing and passes.
+
+Hand-off
+--------
+
+``make handoff`` and ``make handoff-check`` built release 1.2's views from
+the final database and this run's parasitics, one session a corner, and read
+them back (both exit 0). The model matches the block at every input, and at
+the outputs it is pessimistic by up to 43.1 ps for setup and 24.2 ps for
+hold, as before. Without port drivers the functional inputs' hold at FF is
+now +5.2 to +10.5 ps (the DRAM controller inputs read -0.1 ps in r12-2).
+The integration notes give the new tables.

@@ -11,8 +11,8 @@ OpenROAD-flow-scripts and the project's own Tcl and Python hooks.
 
 ![routed northing_ecc release 1.2, cells coloured by unit](runs/r12.png)
 
-Final database of release 1.2 (`runs/r12.png`, run `r12-2`, commit
-`518d8c2`): write path red, read path blue, response buffer green, scrubber
+Final database of release 1.2 (`runs/r12.png`, run `r12-3`, commit
+`9cff6ba`): write path red, read path blue, response buffer green, scrubber
 orange, log registers purple in the log region, register ring node and
 register block teal and pink, clock trunk and tree yellow, other cells grey,
 SRAMs dark grey.
@@ -21,11 +21,12 @@ SRAMs dark grey.
 
 Figures on the SRAMs rest on their typical-only Liberty and are estimates.
 Release 1.0 figures come from run `release-3` at commit `11633cc`
-(`runs/2026-12-25-release-3.rst`), release 1.2 figures from run `r12-2` at
-commit `518d8c2` (`runs/2026-12-26-r12-2.rst`), the build with the scrub
-write-back wait repair, from its sign-off run with `--record` or from the
-project check named. Run `r12-1` (`runs/2026-12-26-r12-1.rst`) was release 1.2 before the
-repair.
+(`runs/2026-12-25-release-3.rst`), release 1.2 figures from run `r12-3` at
+commit `9cff6ba` (`runs/2026-12-26-r12-3.rst`), the build with the scrub
+write-back wait repair and the closing ECO, from its sign-off run with
+`--record` or from the project check named. Run `r12-2`
+(`runs/2026-12-26-r12-2.rst`) was that build before the closing ECO, and run
+`r12-1` (`runs/2026-12-26-r12-1.rst`) release 1.2 before the repair.
 
 | target | limit | release 1.0 | release 1.2 | source |
 |---|---|---|---|---|
@@ -38,25 +39,25 @@ repair.
 | die area (outline goal) | 20,720 to 21,140 um2 | 20,921 um2 (122.796 x 170.370 um, core 118.476 x 166.050) | unchanged; outline, pins and pin order frozen to release 1.0's | `goals`, `frozen` |
 | log region | every log register within 2.16 um of its box | no region | 2,453 registers inside, region 52.3% full | `scripts/check_placement.py` |
 | global-route overflow | none | 0 on M2 to M7 | 0 on M2 to M7 | `5_1_grt` |
-| router markers | none | 0 after the ECO's detailed route | 0 after the ECO's detailed route | `5_4_eco.log`, `routing` |
-| setup at SS with OCV, func | at least +30 ps (release 1.2) | +13.6 ps (estimate through the SRAMs) | +30.2 ps | `slack`, `goals` |
-| setup at SS with OCV, shift | met | +472.7 ps | +497.5 ps | `slack` |
-| hold at SS, TT and FF, both modes | at least +4.0 ps (release 1.2) | +23.9, +12.7, +4.0 ps | +23.3, +15.6, **+2.5 ps, missed at FF** | `slack`, `goals` |
-| standard cells placed | at most 57,512 (release 1.2) | 57,512 | **61,022, missed** | `goals` |
-| routed wire | at most 584,967 um (release 1.2) | 584,967 um | **632,903 um, missed** | `goals` |
-| sign-off power at the workload | at most 71.2 mW (release 1.2) | 71.2 mW with the SRAMs at 3 mW each (estimate) | **72.9 mW (estimate), missed** | `power`, `goals` |
-| slew, capacitance, port buffers | Liberty and SDC limits | 0 pins over, every switching port buffered | **5 data pins over the 320 ps slew limit at SS, missed** | `electrical` |
-| clock slew and port register skew | 60 ps at TT, 50 ps | passes | 54.1 ps; **port register skew 57.5 ps at SS, missed** | `clocks` |
-| core_clk insertion delay and skew at SS, every flop and SRAM pin | 350 ps, 80 ps | 263.2 to 326.7 ps, 63.5 ps of skew, every region within 45.2 ps | **271.6 to 363.7 ps, 92.1 ps of skew, missed**; buffer tree 85.8 ps, always-on 80.2 ps | `scripts/trunk_report.py` |
-| idle standard-cell power | at most 15% of full load | 12.23% (4.377 of 35.778 mW, TT, activity of `+test=workload`) | 10.55% (4.165 of 39.476 mW) | `scripts/power_check.py` |
-| SLVT share | at most 32% of cells | 9.3% (5,366 of 57,512) | 10.3% (6,257 of 61,022) | `scripts/check_vt_share.py` |
-| static IR drop | at most 2% per rail | 1.44% on VDD, 1.29% on VSS (estimate) | 1.46% on VDD, 1.34% on VSS (estimate) | `ir` |
-| DRC, LVS | no class beyond a stock block's | pass (deck on 47 of 234 windows; LVS traces metal to pins) | **DRC: 6 markers of M4.W.3 and M5.W.3 beside the core_clk pin, missed**; LVS passes | `drc`, `lvs` |
+| router markers | none | 0 after the ECO's detailed route | 0 after the closing ECO's detailed routes | `5_6_close_route_*.log`, `routing` |
+| setup at SS with OCV, func | at least +30 ps (release 1.2) | +13.6 ps (estimate through the SRAMs) | +46.2 ps | `slack`, `goals` |
+| setup at SS with OCV, shift | met | +472.7 ps | +498.4 ps | `slack` |
+| hold at SS, TT and FF, both modes | at least +4.0 ps (release 1.2) | +23.9, +12.7, +4.0 ps | +23.7, +14.0, +6.2 ps | `slack`, `goals` |
+| standard cells placed | at most 57,512 (release 1.2) | 57,512 | **61,054, missed** | `goals` |
+| routed wire | at most 584,967 um (release 1.2) | 584,967 um | **632,389 um, missed** | `goals` |
+| sign-off power at the workload | at most 71.2 mW (release 1.2) | 71.2 mW with the SRAMs at 3 mW each (estimate) | **72.8 mW (estimate), missed** | `power`, `goals` |
+| slew, capacitance, port buffers | Liberty and SDC limits | 0 pins over, every switching port buffered | 0 pins over (worst data slew 307.7 ps at SS), every switching port buffered | `electrical` |
+| clock slew and port register skew | 60 ps at TT, 50 ps | passes | 54.2 ps; port register skew 25.6 ps at SS | `clocks` |
+| core_clk insertion delay and skew at SS, every flop and SRAM pin | 350 ps, 80 ps | 263.2 to 326.7 ps, 63.5 ps of skew, every region within 45.2 ps | 271.5 to 335.7 ps, 64.2 ps of skew, every region within 57.6 ps | `scripts/trunk_report.py` |
+| idle standard-cell power | at most 15% of full load | 12.23% (4.377 of 35.778 mW, TT, activity of `+test=workload`) | 10.41% (4.108 of 39.456 mW) | `scripts/power_check.py` |
+| SLVT share | at most 32% of cells | 9.3% (5,366 of 57,512) | 10.2% (6,248 of 61,054) | `scripts/check_vt_share.py` |
+| static IR drop | at most 2% per rail | 1.44% on VDD, 1.29% on VSS (estimate) | 1.46% on VDD, 1.32% on VSS (estimate) | `ir` |
+| DRC, LVS | no class beyond a stock block's | pass (deck on 47 of 234 windows; LVS traces metal to pins) | pass (deck on 47 of 234 windows) | `drc`, `lvs` |
 | register correspondence | every register proved | 13,062 of 13,221 next states proved, 159 on random cycles | 13,079 of 13,228 proved, 149 on random cycles | `rtl` |
 | equivalence with the synthesized netlist | every point proved | passes | passes, every point decided | `equiv` |
 | scan shift through every chain | every chain | 18 of 18 chains (816 to 817, 117 and 10 flops) | 18 of 18 chains (816 to 817, 117 and 10 flops) | `scripts/scan_shift_sim.py` |
 | four-state reset | no unknown control output | passes | passes | `scripts/reset_x_check.py` |
-| full sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS with the release bars (runs `release-3` and `release-4`) | **SIGNOFF OPEN, not signed off**: 25 checks pass, `frozen` among them; `drc`, `clocks`, `electrical` and `goals` fail, each on a row of `signoff/pending` | `signoff run` |
+| full sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS with the release bars (runs `release-3` and `release-4`) | **SIGNOFF OPEN, not signed off**: 28 checks pass, `frozen` among them; `goals` fails on cells, wire and power, each on a row of `signoff/pending` | `signoff run` |
 
 Release 1.1 (run `eco1`, `runs/2026-12-25-eco1.rst`) keeps release 1.0's
 figures but for setup (+6.4 ps) and its 7 added cells, and is not signed off
@@ -68,12 +69,12 @@ figures but for setup (+6.4 ps) and its 7 added cells, and is not signed off
 |---|---|---|---|---|
 | 1.0 | first full build | `release-3`, `release-4` | `11633cc`, `30fa89b` | SIGNOFF PASS with the release bars |
 | 1.1 | `CONTROL[1]`, the scrub log mask, as a hand ECO on the 1.0 database (`eco/control_scrub_log_mask.patch`, flow variant `eco1`) | `eco1`, `release-4` | `5485701`, `30fa89b` | not signed off: SIGNOFF OPEN on `equiv` alone, a `tool:` row; SIGNOFF FAIL with the release bars |
-| 1.2 | the patched RTL of 1.1 with the scrub write-back wait repair (`eco/scrub_writeback_wait.patch`) in a full build with a log region (flow variant `r12`) | `r12-2` | `518d8c2` | not signed off: SIGNOFF OPEN, with `drc`, `clocks` (port register skew), `electrical` (data slew) and the goals for hold at FF, cells, wire and power open; core_clk latency and skew missed in the project check. Run `r12-1` (`e3cc6c6`) built it before the repair |
+| 1.2 | the patched RTL of 1.1 with the scrub write-back wait repair (`eco/scrub_writeback_wait.patch`) in a full build with a log region and a closing ECO (flow variant `r12`) | `r12-3` | `9cff6ba` | not signed off: SIGNOFF OPEN, with the goals for cells, wire and power open. Run `r12-2` (`518d8c2`) built it before the closing ECO, and run `r12-1` (`e3cc6c6`) before the repair |
 
 Each release's runs are told in its run records: `runs/2026-12-25-release-3.rst`,
 `runs/2026-12-25-eco1.rst`, `runs/2026-12-25-release-4.rst`,
-`runs/2026-12-25-r12-region.rst`, `runs/2026-12-26-r12-1.rst` and
-`runs/2026-12-26-r12-2.rst`.
+`runs/2026-12-25-r12-region.rst`, `runs/2026-12-26-r12-1.rst`,
+`runs/2026-12-26-r12-2.rst` and `runs/2026-12-26-r12-3.rst`.
 
 ## RTL freeze
 
@@ -148,10 +149,6 @@ sessions, and is created empty otherwise.
 
 ## Open items
 
-- Without port drivers the DRAM controller inputs read -0.1 ps of hold at FF
-  in the hand-off read-back of release 1.2 (run `r12-2`); sign-off, with the
-  specification's driver, meets it (integration notes, Port budgets and
-  timing models).
 - The release 1.0 ECO stage routes every signal net again from its global
   route; its scripts are locked with release 1.0. The release 1.1 ECO routes
   only the nets that it changed (`runs/2026-12-25-eco1.rst`).
@@ -177,16 +174,13 @@ sessions, and is created empty otherwise.
   unchanged database (`load_design`, `extract_parasitics`, `detailed_route`)
   reproduce it; extraction now runs in a session of its own
   (`runs/2026-12-24-closure-2.rst`).
-- Release 1.2 is not signed off (run `r12-2`, rows in `signoff/pending`).
-  Six DRC markers (M4.W.3, M5.W.3) sit beside the core_clk pin, five data
-  pins on the read path's R3 to R4 stage exceed the slew limit at SS (worst
-  424.5 ps against 320), the write ingress register `u_write.w1_host_valid`
-  is clocked 57.5 ps from the port registers' mean (50 ps allowed), and hold
-  at FF is +2.5 ps against the goal of +4.0. core_clk reaches 363.7 ps
-  against 350 with 92.1 ps of skew, and cells (61,022), routed wire
-  (632,903 um) and power (72.9 mW) miss release 1.0's figures. Run `r12-1`,
-  before the write-back wait repair, met the first four of these. Each needs
-  a routed ECO, and none was made.
+- Release 1.2 is not signed off (run `r12-3`, rows in `signoff/pending`):
+  cells (61,054), routed wire (632,389 um) and power (72.8 mW) miss release
+  1.0's figures. No cell or power recovery has been tried. The clock tree
+  step still creates the clock trunk rule at twice each layer's minimum
+  width, which the deck forbids on M4 to M7. The closing ECO re-sets the
+  rule and routes its one net again, so a build of release 1.2 by `make`
+  gets the legal widths only from that stage.
 - Releases 1.0 and 1.1 keep the write-back wait of their RTL: the second of
   two pending scrub write-backs can wait up to 34 cycles for its grant while
   the host writes in every cycle. The testbench run `wait_bound` and the
@@ -201,8 +195,11 @@ sessions, and is created empty otherwise.
 - Release 1.1's ECO route relaxed the clock rules' spacing: one new net,
   `u_regs.scrub_log_mask_n`, runs 0.024 um from the always-on gate branch on
   M5 against that rule's 0.048 um (the LEF's 0.024 um, which sign-off holds),
-  `make eco-ndr-spacing` (`runs/2026-12-25-eco1.rst`). Release 1.2 routes
-  with every rule in force.
+  `make eco-ndr-spacing` (`runs/2026-12-25-eco1.rst`). Release 1.2's
+  closing ECO routes the same way: 11 of its 278 changed nets run at the
+  LEF's spacing (0.018 um on M3, 0.024 um on M4 and M5) beside ruled clock
+  nets, `make r12-ndr-spacing`, which exits 1 on them
+  (`runs/2026-12-26-r12-3.rst`).
 - Soft blockages over the SRAM pin channels cost 350 ps of placed setup and
   were dropped (specification, Floorplan). Release 1.2's log region steers
   the global placement only; the legalizer would pack a fenced group against
