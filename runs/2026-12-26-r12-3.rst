@@ -171,7 +171,7 @@ Run r12-3
 The stage with the M1 to M3 widths (commit ``9cff6ba``) ran both rounds from
 r12-2's database again: round 1 routed 229 nets (one DRT-1231 retry, at the
 same pin), round 2 inserted 10 hold buffers and routed 47 nets, both with 0
-markers, and the final stage wrote the GDS, 36 minutes in all.
+markers, and the final stage wrote the GDS, 31 minutes in all.
 ``signoff run signoff/northing_ecc_r12.toml --record`` on its final database
 wrote ``runs/signoff.csv`` and ended::
 
@@ -247,3 +247,10 @@ the outputs it is pessimistic by up to 43.1 ps for setup and 24.2 ps for
 hold, as before. Without port drivers the functional inputs' hold at FF is
 now +5.2 to +10.5 ps (the DRAM controller inputs read -0.1 ps in r12-2).
 The integration notes give the new tables.
+
+CI
+--
+
+``.ci/run`` from a fresh clone of commit ``19a49e5`` with an empty HOME
+exited 0 in 2,002 s, on a machine shared with the hand-off run. The later
+commits change only documents and this record.
